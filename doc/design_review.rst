@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row gives a failing
+case, its severity, the fix that the specification now carries, and the test
+or run that covers it. Rows R10 to R14 come from a second reading of the
+plan. Bench runs are named by their case in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``parent[4] = 3`` left by the previous row, an earlier run of the
+       row links 3 under 1, and a later run that reaches label 4 reads the
+       stale parent 3 and links 3 under 2. The union with 1 is lost and one
+       region is split in two.
+     - serious
+     - Labels are provisional and unions go through a queue to an engine
+       that walks each label to its root and writes a parent only for a
+       root. The loop never links, so no union can overwrite another.
+     - ``merge_patterns`` run; the model's labeling checked against a
+       flood fill on random masks and both patterns
+   * - R2
+     - Statistics updates of one label two steps apart: the second read meets
+       the first write in the same cycle, and the count and seed of the first
+       are lost. The kit's model returns old data, so simulation hides it.
+     - serious
+     - No read is issued to an address with a write in flight; the newest
+       value in flight is forwarded. Each two-port wrapper asserts on a
+       read and a write of one address in one cycle.
+     - ``merge_patterns`` run (L, gap, L and L, M, L); wrapper assertion in
+       every run
+   * - R3
+     - The first frame after reset reads the ghost mask, merge table and
+       statistics, which only the resolve pass writes, so random contents
+       mask every block.
+     - serious
+     - ``INIT`` clears the merge table, statistics, label map and ghost mask
+       in 1,028 cycles with both input ``tready`` low. Row 0 ignores the
+       label row, and the border rule reads no line outside the frame.
+     - gate-level runs from random and all-ones memory; ``core_reset`` run
+   * - R4
+     - A reset of one domain alone leaves the register crossing half done:
+       a write repeated, lost, or taken as new after a ring reset.
+     - serious
+     - Four-phase request and acknowledge with held registers. Each reset
+       reaches the other domain only through synchronizers. While the core
+       is not ready, the ring node answers with error code 1 and writes
+       nothing. Both resets have a minimum length of 320 ns.
+     - ``core_reset``, ``ring_reset`` and ``both_reset`` runs
+   * - R5
+     - Macro data-in hold at the slow corner (about 1.0 ns) is missed by
+       about 0.4 ns with a 0.6 ns clock lead.
+     - serious
+     - Macro clock pins on an early branch at least 1.1 ns ahead of the
+       register mean; hold left over is fixed by delay cells at the pins.
+     - clock tree stage reports of macro pin hold at both corners (open)
+   * - R6
+     - A master that sees ``tready`` a cycle late sends a beat twice or drops
+       it.
+     - moderate
+     - Master ``tready`` reaches only the output stage's load enable, through
+       one level of logic. The pipeline enable uses registered buffer
+       occupancy.
+     - ``stalls`` run
+   * - R7
+     - A table update that straddles a frame start is applied half.
+     - moderate
+     - Staging is copied to the active set only at the first frame start
+       after a commit.
+     - ``commit_sof`` run
+   * - R8
+     - The first floorplan's cell area, band split and row stack were wrong.
+     - moderate
+     - First core about 3,480 x 2,490 um with the corrected bands; the
+       outline is fixed at RTL freeze from the scan netlist's placed area.
+     - floorplan script's report of band densities and utilization
+   * - R9
+     - The label loop's budget was 8.5 ns; it is 7.8 ns.
+     - minor
+     - The loop only chooses among the left, up and new labels; union work
+       is outside it.
+     - placed timing report of the loop path
+   * - R10
+     - After a core reset in mid-frame the two input buffers held different
+       numbers of beats, so the join pairs pixels with reference beats four
+       pixels away in every later frame.
+     - serious
+     - In ``WAIT_SOF`` each stream drops beats up to its own ``tuser``, and a
+       frame starts only when both heads carry ``tuser``.
+     - ``core_reset`` run with unequal buffer fill
+   * - R11
+     - A reset of one domain cleared flops of the other asynchronously, which
+       can leave a clock gate latch or staging bits half loaded.
+     - serious
+     - No asynchronous clear crosses domains; the other domain sees a reset
+       only through the request, acknowledge and ready synchronizers.
+     - ``ring_reset`` and ``core_reset`` runs; crossings check
+   * - R12
+     - Table writes after a commit but before the frame start are copied in
+       with the committed table.
+     - moderate
+     - While a commit is pending, writes to staged registers and to
+       ``COMMIT`` are refused with error code 2.
+     - ``commit_sof`` run
+   * - R13
+     - End-of-line chain compression has no bound: a row that joins 960
+       staggered bars needs 959 cycles, above the 393 that 60 frames a
+       second leave.
+     - serious
+     - The loop never stalls; unions are queued to an engine that runs
+       through the line. A full queue is an overflow: the frame counts as
+       motion from that pair and ``STATUS`` reports it. The stall per line is
+       zero for every mask.
+     - ``merge_overflow`` run. The bar pattern itself overflows the queue,
+       so that frame loses noise reduction; this is listed as a known limit.
+   * - R14
+     - The block label kept the first or last labeled pixel, so one noise
+       pixel could unmask a block of a large ghost region.
+     - moderate
+     - Majority vote over the block's labeled pixels.
+     - ``merge_patterns`` run (noise pixel in rows 0 and 15). A region that
+       carries several provisional labels inside one block can still lose
+       the vote; this is listed as a known limit.

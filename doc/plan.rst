@@ -1,0 +1,316 @@
+Karakoram-TNR specification
+===========================
+
+Karakoram-TNR is the raw-domain temporal noise reducer of the camera ISP. It
+blends each incoming Bayer frame with the filtered previous frame, which the
+frame-buffer read DMA returns as the reference, and restarts the blend history
+wherever motion or a ghost region is found. It takes two 12-bit pixels a
+cycle within a line at 105 MHz, serves a 1920 x 1280 camera at 60 frames a
+second, and is built as one flat block ``tnr`` in IHP SG13G2 with fourteen
+SRAM macros. Ports, registers and cycle timing are given in the interface
+document. This document gives the function, the units and the physical plan.
+
+Function
+--------
+
+Pixels and channels
+~~~~~~~~~~~~~~~~~~~
+
+Pixel ``(x, y)`` of the current frame has value ``cur(x, y)``, and the same
+pixel of the reference has value ``ref(x, y)`` and history count
+``count(x, y)``. Its Bayer channel is ``ch = 2*(y mod 2) + (x mod 2)``. All
+neighbours used below are of the same colour, two pixels away.
+
+Motion
+~~~~~~
+
+For each pixel the frame difference is ``d(x, y) = |cur(x, y) - ref(x, y)|``.
+The motion value is the sum of ``d`` over the same-colour 3 x 3 window:
+
+``sad(x, y) = sum of d(cx(x+i), cy(y+j)) for i, j in {-2, 0, 2}``
+
+At the frame's edges a neighbour outside the frame is replaced by the centre
+on that axis: ``cx(u) = u`` for ``0 <= u < W``, else ``x``, and ``cy``
+likewise with ``y`` and ``H``. This is the border rule (replicate the
+centre), and it needs no line outside the frame.
+
+Noise model
+~~~~~~~~~~~
+
+Each channel has ``S = NOISE_SEGMENTS`` segments with a start value, a low and
+a high base, and a low and a high slope. For a pixel the model is indexed by
+``v = ref(x, y)``, the value of the filtered previous frame, which is less
+noisy than the current one. The segment ``s`` is the highest one whose start
+is at most ``v``; if no start is at most ``v``, ``s = 0`` and the offset is 0.
+Otherwise the offset is ``v - start[s]``. Then
+
+``low = min(65535, low_base[s] + floor(low_slope[s] * offset / 16))``
+
+and ``high`` likewise. The pixel is above the low threshold when
+``sad > low``, and above the high threshold when ``sad > high``.
+
+Filter
+~~~~~~
+
+A pixel is moving when it is above the high threshold, or when its pair lies
+at or after a labeling overflow of the frame. A pixel is masked when the ghost
+mask bit of its block, written by the resolve pass of the previous frame, is
+1. The new count is 0 for a moving or masked pixel, else
+``min(count + 1, 15)``. With weight ``w = min(BLEND_WEIGHT[new count], 256)``
+the output is
+
+``out = cur`` when the new count is 0, else
+``out = ref + floor(((cur - ref) * w + 128) / 256)``.
+
+The write-back stream carries ``out`` and the new count, the demosaic stream
+``out`` alone.
+
+Labeling
+~~~~~~~~
+
+Connected regions of pixels above the low threshold are labeled in one pass,
+with four-connectivity, in raster order of output pixels. A region's
+statistics are its pixel count and a seed flag, which any pixel above the high
+threshold sets. A region is a ghost region when its seed flag is set and its
+count is at least ``MIN_REGION``. Blocks of 16 x 16 pixels whose label
+belongs to a ghost region are set in the ghost mask, which the filter uses in
+the next frame. So the mask acts one frame late.
+
+A pixel above the low threshold is a foreground pixel. Each pair is labeled
+in one step, lane 0 first:
+
+* lane 0: if the left pixel (lane 1 of the previous pair of the row) is
+  foreground, its label; else if the pixel above is foreground, that pixel's
+  label; else a new label,
+* lane 1: if lane 0 is foreground, lane 0's label; else if the pixel above is
+  foreground, its label; else a new label.
+
+Row 0 of a frame sees no foreground above it, and pair 0 of a row no
+foreground to its left. New labels are allocated from 0 upwards, lane 0
+first; a frame has 1,024 labels. Two adjacent foreground pixels of one row
+always share a label, so labels made this way are provisional: a region can
+carry several. The labeler therefore makes a union request ``(a, b)`` when a
+foreground pixel takes label ``a`` from its left but the foreground pixel
+above it has label ``b != a``: for lane 0 with ``a`` the left label, and for
+lane 1, when lane 0 is foreground and the pixel above lane 0 is not, with
+``a`` lane 0's label. A pair makes at most one request.
+
+Requests go into a queue for the union engine (interface, The union engine).
+The merge table holds a parent for each label, with a linked flag; a label
+without the flag is a root. The engine joins the classes of ``a`` and ``b`` by
+linking the larger root under the smaller, and it writes a parent only for a
+label that is a root at that moment. So no union can overwrite another, which
+removes the stale-parent fault of single parent lookups. The labeling loop
+itself never waits for the engine, so the streams are never stalled within a
+line or between lines, whatever the mask.
+
+Statistics are updated for every foreground pixel of the pair: the count of
+its label goes up by one, and the seed flag is set if the pixel is above the
+high threshold. Both lanes of a pair share a label when both are foreground,
+so one read-modify-write a step serves. No memory read is issued to an
+address with a write still in flight; the newest value in flight is forwarded
+instead.
+
+Each block's label is chosen by a majority vote over the block's labeled
+pixels, taken in raster order (Boyer-Moore: a candidate and a counter; a
+pixel with the candidate's label adds one, another subtracts one, and at zero
+the next pixel becomes the candidate). A block with a labeled pixel stores the
+final candidate in the label map, and a block without one stores no label. So
+a few noise pixels at a block's edge cannot replace the label of a region that
+fills most of it.
+
+Overflow
+~~~~~~~~
+
+A pair overflows when it needs more new labels than remain, or when it makes
+a union request while the queue holds 16 entries. From that pair on, to the
+end of the frame, labeling stops: no pair is labeled, counted, voted or
+queued, and every pixel counts as moving. The pair that overflows is treated
+the same. ``STATUS`` shows which overflow happened. The resolve pass still runs
+on the labels made before the overflow.
+
+Resolve
+~~~~~~~
+
+After the last step of a frame and after the union engine has emptied its
+queue, the resolve pass runs in four phases, each with a fixed length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles
+   * - flatten
+     - for each label ``i`` in increasing order: find its root (its parent,
+       or its parent's parent, since links always point to smaller labels
+       that are already flat), write it as ``i``'s parent, and add ``i``'s
+       count and seed into the root's statistics
+     - ``8*L + 8``
+   * - mark
+     - for each label: record in the merge table whether its root is a ghost
+       region
+     - ``6*L + 8``
+   * - mask
+     - for each block ``b`` from 0 to ``B-1``: read its label from the label
+       map and set bit ``b`` of the ghost mask when the label is marked;
+       words of the mask from ``ceil(B/32)`` on are left alone
+     - ``2*B + 8``
+   * - clear
+     - reset the merge table and statistics entries of all labels used
+     - ``L + 8``
+
+``L`` is the number of labels allocated and ``B = (W/16)*(H/16)``. The total,
+``T = 15*L + 2*B + 32``, is at most 35,552 cycles (339 us) at 1920 x 1280.
+Block ``b`` is block ``(x/16, y/16)`` with ``b = (y/16)*(W/16) + x/16``,
+stored five to a label-map word (entry ``b mod 5`` of word ``b/5``) and 32 to
+a ghost-mask word (bit ``b mod 32`` of word ``b/32``).
+
+Pipeline and latency
+--------------------
+
+One pipeline enable moves every stage, so a stall at either output stops the
+whole datapath and nothing is dropped (interface, Steps). Output row ``y``
+needs input row ``y+2``, so outputs lag inputs by two lines and eight steps:
+input step ``s`` produces output pair ``q = s - 2P - 8``. After the last input
+pair of a frame, ``2P + 8`` flush steps bring out the last two rows. Macro
+reads are issued ahead and registered, so no macro access lies inside a
+stage's logic path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step offset from input pair
+     - Stage
+   * - 0
+     - input pair taken; line buffers written behind the read address
+   * - 1 to 2
+     - window columns of differences, noise-model segment search
+   * - 3 to 4
+     - motion value, thresholds and comparisons
+   * - 5
+     - labeling loop, statistics read, union request
+   * - 6 to 8
+     - overflow and mask applied, blend, output buffers
+
+(offsets are counted in steps from input pair ``q + 2P``)
+
+Line buffers hold four lines of current pixels and four of reference pixels.
+A line buffer is written at an address behind the one being read, so no
+address is read and written in one cycle.
+
+Frame and line timing
+---------------------
+
+Within a line the block takes a pair every cycle, and it never stalls between
+lines, so it needs no horizontal blanking. Between frames it needs the flush,
+the engine's drain and the resolve pass. At 1920 x 1280 the flush takes
+1,928 steps and the resolve pass at most 35,552 cycles. The drain is at most
+16 queued requests; with the merge table's tree depth ``D`` a request takes at
+most ``4*D + 6`` cycles. The camera's vertical blanking must cover these,
+about 38,000 cycles or 360 us, against 4.9 ms of blanking at 60 frames a
+second when lines take 1,353 cycles. If a frame starts early, its first beats
+wait in the input buffers and nothing is lost.
+
+The active copies of the registers change only at a frame start after a
+commit, so a frame never runs on a half-written table. After a commit,
+further table writes are refused until the frame start has taken the copy.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer of
+its own clock. ``scan_mode`` passes the reset pins straight to the flops
+during test. A reset of one domain reaches running logic of the other only
+through synchronizers, so no flop of the other domain is cleared
+asynchronously. The crossing is a four-phase request and acknowledge, with
+the address and data held in registers that have no reset and are stable
+while the request is high. A request that is cleared early starts no
+transfer. The interface document gives each reset's effect, and both have a
+minimum length of 320 ns (eight ring cycles), which covers the two-flop
+synchronizers of both clocks and the ring node's state.
+
+After a core reset, memories hold no valid contents, so the ``INIT`` state
+clears the merge table, statistics, label map and ghost mask in 1,028 cycles
+with both input ``tready`` low. The first beat can be accepted 1,029 cycles
+after the synchronizer's first stage samples the reset high. Each input stream
+then drops beats up to its own ``tuser``, so streams restart aligned even if
+their buffers held different numbers of beats when the reset came.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Memories
+   * - ``tnr``
+     - top level: ports, reset synchronizers, unit wiring
+     -
+   * - ``tnr_stream_in``
+     - input buffers, join, framing checks
+     -
+   * - ``tnr_stream_out``
+     - output buffers with the master handshake
+     -
+   * - ``tnr_frame_control``
+     - frame state, steps, counters, pipeline enable
+     -
+   * - ``tnr_line_buffers``
+     - four current and four reference lines
+     - ``lb_cur_0`` to ``lb_cur_3``, ``lb_ref_0`` to ``lb_ref_3``
+   * - ``tnr_motion``, ``tnr_noise_model``
+     - differences, window, thresholds
+     -
+   * - ``tnr_labeler``, ``tnr_union_engine``
+     - labeling loop, statistics, union requests and engine
+     - ``label_row``, ``merge_table``, ``region_stats``
+   * - ``tnr_resolve``
+     - vote store, resolve pass, ghost mask read for the filter
+     - ``label_map_0``, ``label_map_1``, ``ghost_mask``
+   * - ``tnr_filter``
+     - count, blend, output data
+     -
+   * - ``tnr_regfile``, ``tnr_ring_node``
+     - ring node, crossing, staging and active registers, status
+     -
+   * - ``tnr_sram_2p``, ``tnr_sram_1p``, ``tnr_sync``, ``tnr_reset_sync``,
+       ``tnr_clock_gate``
+     - wrappers of macros, synchronizers and clock gates
+     -
+
+All macros sit behind wrappers that tie the BIST inputs off and ``A_DLY`` and
+``B_DLY`` to 1.
+
+Sizing
+------
+
+The register file holds the noise model twice (staging and active), so
+``NOISE_SEGMENTS`` moves the cell count most. Its value and the cell count per
+unit are recorded from the first synthesis in the run records.
+
+Physical plan
+-------------
+
+The block is a rectangle of 1.4:1 with the long edge to the south, at 53%
+utilization (standard cells without fill or decap, plus macros, over the core
+area). All four streams leave on the south edge in the ISP spine's order
+(``s_pix``, ``s_ref``, ``m_wb``, ``m_dm``, west to east); the register ring
+and scan use the north edge, clocks and resets the west. Macros stand in four
+rows with their pins facing the logic bands, and signals use Metal1 to Metal5.
+The floorplan script gives the rows, bands, halos and blockages, and its
+derivation is kept beside it in the flow.
+
+Clocking
+--------
+
+``clk_core`` enters on the west edge beside band 1. Its tree keeps every net to
+a fanout of eight, clock-pin slew at 150 ps or less at the typical corner, and
+the macro clock pins on their own early branch, at least 1.1 ns ahead of the
+register mean at the slow corner, so that macro input hold is met and the
+read path keeps about 2 ns. ``clk_ring`` drives only the ring node, the
+register crossing and their synchronizers. Scan uses mux-D flops in eight
+chains on ``clk_core`` and one on ``clk_ring``; no chain mixes clocks or ends
+on a synchronizer's first stage.

@@ -1,0 +1,49 @@
+include = "signoff/tnr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/tnr.sdc"]
+vars = { TNR_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/tnr.sdc"]
+vars = { TNR_MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through two-flop synchronizers of their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.u_ring_node.request*", "u_regfile.acknowledge*", "u_regfile.core_ready*"]
+reason = "four-phase request and acknowledge of the register crossing, and the core ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_ring_node.hold_*", "u_regfile.result_*"]
+reason = "address, data and result held stable while the synchronized request or acknowledge is high"
