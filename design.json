@@ -4,10 +4,13 @@
     "rtl/tnr_sync.sv",
     "rtl/tnr_reset_sync.sv",
     "rtl/tnr_clock_gate.sv",
+    "rtl/tnr_stage_register.sv",
     "rtl/tnr_sram_2p.sv",
     "rtl/tnr_sram_1p.sv",
     "rtl/tnr_ring_node.sv",
     "rtl/tnr_regfile.sv",
+    "rtl/tnr_input_buffer.sv",
+    "rtl/tnr_output_buffer.sv",
     "rtl/tnr_stream_in.sv",
     "rtl/tnr_stream_out.sv",
     "rtl/tnr_frame_control.sv",
@@ -22,16 +25,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 9.52, "target_ns": 9.52},
-    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 9.52,
+      "target_ns": 9.52
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tnr_tb",
-    "files": ["tb/tnr_tb.sv"],
+    "files": [
+      "tb/tnr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -56,7 +81,18 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/tnr.sdc"]},
-  "goal": {"figure": "bench_line_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/tnr.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -155,7 +155,7 @@ streams (see Frame sequence).
 Input buffers
 ~~~~~~~~~~~~~
 
-Each input port has a buffer of two beats. Its occupancy in cycle ``c`` is
+Each input port has a buffer of three beats. Its occupancy in cycle ``c`` is
 ``occ(c)``. A beat is pushed in a cycle with a transfer, and popped when a
 step takes it or when it is dropped in state ``WAIT_SOF``. A beat pushed in
 cycle ``c`` can be popped from cycle ``c+1``.
@@ -164,9 +164,15 @@ cycle ``c`` can be popped from cycle ``c+1``.
 these hold in cycle ``c``:
 
 * the core is ready (out of reset and past ``INIT``),
-* the state is ``WAIT_SOF``, or the state is ``FRAME`` and fewer than ``P*H``
-  steps of the frame have been taken,
-* the port's own ``occ(c) < 2``.
+* the state is ``WAIT_SOF``, or the state is ``FRAME`` and the number of
+  steps of the frame taken so far plus ``occ(c)`` is below ``P*H``,
+* the port's own ``occ(c) < 3``.
+
+So a port takes exactly the ``P*H`` beats of a frame, counting the beats
+waiting in its buffer when the frame starts, and no beat of the next frame
+before ``WAIT_SOF``. The third place lets the port take a beat in the cycle
+that starts a frame, so the first line of a frame also arrives at two pixels
+per cycle.
 
 Output buffers
 ~~~~~~~~~~~~~~
@@ -231,8 +237,8 @@ The core is in one of five states.
        ``WAIT_SOF``.
 
 The first step of a frame can be taken in the cycle after the frame starts.
-An early next frame is never lost: its beats wait in the input buffers (two
-at most) with ``tready`` low until ``WAIT_SOF``.
+An early next frame is never lost: its beats wait at the source, since
+``tready`` is low from the frame's last beat until ``WAIT_SOF``.
 
 The union engine
 ~~~~~~~~~~~~~~~~
@@ -534,6 +540,6 @@ Where requests meet
      - Never issued. Each memory wrapper holds an assertion that fails if
        it happens.
    * - Beats of the next frame during ``DRAIN`` or ``RESOLVE``
-     - Held in the input buffers (two at most) with ``tready`` low.
+     - Not taken: ``tready`` is low until ``WAIT_SOF``.
    * - A stream that restarts in mid-frame after a core reset
      - Beats are dropped on each stream separately until its own ``tuser``.

@@ -209,8 +209,8 @@ the engine's drain and the resolve pass. At 1920 x 1280 the flush takes
 16 queued requests; with the merge table's tree depth ``D`` a request takes at
 most ``4*D + 6`` cycles. The camera's vertical blanking must cover these,
 about 38,000 cycles or 360 us, against 4.9 ms of blanking at 60 frames a
-second when lines take 1,353 cycles. If a frame starts early, its first beats
-wait in the input buffers and nothing is lost.
+second when lines take 1,353 cycles. If a frame starts early, its beats wait
+at the source with ``tready`` low, and nothing is lost.
 
 The active copies of the registers change only at a frame start after a
 commit, so a frame never runs on a half-written table. After a commit,

@@ -835,7 +835,7 @@ def case_early_frame():
         done = bench.sim.core.frames_done
         require(bench, len(done) == 4, "four frames after early and misaligned starts")
         gaps = [b.start - a.end for a, b in zip(done, done[1:])]
-        require(bench, gaps[0] == 0, "an early frame starts in the first WAIT_SOF cycle")
+        require(bench, gaps[0] == 1, "an early frame starts in the second WAIT_SOF cycle, after its first beat is taken")
         bench.notes.append("WAIT_SOF cycles before each later frame start: %s" % gaps)
     bench.checks = checks
     return bench

@@ -29,6 +29,7 @@ RING_STATES = ("RX_HEAD", "RX_DATA", "DECIDE", "WAIT_ACK_LOW", "REQ", "TX_HEAD",
 STATUS_PENDING = 1 << 0
 STATUS_LABEL_OVERFLOW = 1 << 1
 STATUS_MERGE_OVERFLOW = 1 << 2
+INPUT_DEPTH = 3
 STATUS_BUSY = 1 << 3
 STATUS_PIX_FRAMING = 1 << 4
 STATUS_REF_FRAMING = 1 << 5
@@ -390,8 +391,8 @@ class Core:
         if self.state == WAIT_SOF:
             open_state = True
         else:
-            open_state = self.state == FRAME and self.steps < self.frame_limit()
-        return int(bool(self.ready) and open_state and len(buffer) < 2)
+            open_state = self.state == FRAME and self.steps + len(buffer) < self.frame_limit()
+        return int(bool(self.ready) and open_state and len(buffer) < INPUT_DEPTH)
 
     def outputs(self):
         wb = self.wb[0] if self.wb else self.wb_last

@@ -1,0 +1,59 @@
+module tnr_sram_2p (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [9:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic [31:0] write_mask,
+  input  logic        read_enable,
+  input  logic [9:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] write_port_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(write_enable),
+    .A_WEN(write_enable),
+    .A_REN(1'b0),
+    .A_ADDR(write_address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(write_port_data),
+    .A_BM(write_mask),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(10'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(clk),
+    .B_MEN(read_enable),
+    .B_WEN(1'b0),
+    .B_REN(read_enable),
+    .B_ADDR(read_address),
+    .B_DIN(32'd0),
+    .B_DLY(1'b1),
+    .B_DOUT(read_data),
+    .B_BM(32'd0),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(10'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+  // the kit model returns old data on a collision, so only this check sees it
+  always_ff @(posedge clk) begin
+    assert (!(read_enable && write_enable && read_address == write_address))
+      else $error("tnr_sram_2p: read and write of address %0d in one cycle", read_address);
+  end
+
+endmodule

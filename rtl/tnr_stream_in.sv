@@ -1,0 +1,100 @@
+module tnr_stream_in (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic [23:0] s_pix_tdata,
+  input  logic        s_pix_tvalid,
+  output logic        s_pix_tready,
+  input  logic        s_pix_tlast,
+  input  logic        s_pix_tuser,
+  input  logic [31:0] s_ref_tdata,
+  input  logic        s_ref_tvalid,
+  output logic        s_ref_tready,
+  input  logic        s_ref_tlast,
+  input  logic        s_ref_tuser,
+
+  input  logic        accept_wait,
+  input  logic        accept_frame,
+  input  logic        frame_start,
+  input  logic [10:0] pair_count,
+  input  logic [11:0] frame_height,
+  input  logic        wait_sof,
+  input  logic        input_step,
+  input  logic        position_first,
+  input  logic        column_last,
+
+  output logic        pix_present,
+  output logic        ref_present,
+  output logic        pix_head_user,
+  output logic        ref_head_user,
+  output logic [23:0] pix_data,
+  output logic [31:0] ref_data,
+  output logic        pix_framing_event,
+  output logic        ref_framing_event
+);
+
+  logic [25:0] pix_head;
+  logic [33:0] ref_head;
+  logic        pix_head_last;
+  logic        ref_head_last;
+  logic        pix_pop;
+  logic        ref_pop;
+
+  assign pix_pop = input_step || (wait_sof && pix_present && !pix_head_user);
+  assign ref_pop = input_step || (wait_sof && ref_present && !ref_head_user);
+
+  tnr_input_buffer #(
+    .WIDTH(26)
+  ) u_pix_buffer (
+    .clk(clk),
+    .reset_n(reset_n),
+    .in_data({s_pix_tuser, s_pix_tlast, s_pix_tdata}),
+    .in_valid(s_pix_tvalid),
+    .in_ready(s_pix_tready),
+    .accept_wait(accept_wait),
+    .accept_frame(accept_frame),
+    .frame_start(frame_start),
+    .pair_count(pair_count),
+    .frame_height(frame_height),
+    .pop(pix_pop),
+    .head_present(pix_present),
+    .head_data(pix_head)
+  );
+
+  tnr_input_buffer #(
+    .WIDTH(34)
+  ) u_ref_buffer (
+    .clk(clk),
+    .reset_n(reset_n),
+    .in_data({s_ref_tuser, s_ref_tlast, s_ref_tdata}),
+    .in_valid(s_ref_tvalid),
+    .in_ready(s_ref_tready),
+    .accept_wait(accept_wait),
+    .accept_frame(accept_frame),
+    .frame_start(frame_start),
+    .pair_count(pair_count),
+    .frame_height(frame_height),
+    .pop(ref_pop),
+    .head_present(ref_present),
+    .head_data(ref_head)
+  );
+
+  assign pix_data = pix_head[23:0];
+  assign pix_head_last = pix_head[24];
+  assign pix_head_user = pix_head[25];
+  assign ref_data = ref_head[31:0];
+  assign ref_head_last = ref_head[32];
+  assign ref_head_user = ref_head[33];
+
+  // framing checks
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pix_framing_event <= 1'b0;
+      ref_framing_event <= 1'b0;
+    end else begin
+      pix_framing_event <= input_step && (pix_head_last != column_last || pix_head_user != position_first);
+      ref_framing_event <= input_step && (ref_head_last != column_last || ref_head_user != position_first);
+    end
+  end
+
+endmodule
