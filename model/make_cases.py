@@ -483,6 +483,8 @@ def mask_noise_writes():
         packets.append(write(0x101 + 64 * c + 2, 0xFFFF0000, "NOISE_B[%d][1]" % c))
         packets.append(write(0x100 + 64 * c + 4, 512, "NOISE_A[%d][2]" % c))
         packets.append(write(0x101 + 64 * c + 4, 0, "NOISE_B[%d][2]" % c))
+        packets.append(write(0x100 + 64 * c + 6, (12 << 24) | (4 << 16) | 768, "NOISE_A[%d][3]" % c))
+        packets.append(write(0x101 + 64 * c + 6, (288 << 16) | 96, "NOISE_B[%d][3]" % c))
     return packets
 
 

@@ -1,5 +1,5 @@
 module tnr #(
-  parameter int NOISE_SEGMENTS = 16
+  parameter int NOISE_SEGMENTS = 8
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
