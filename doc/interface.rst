@@ -361,9 +361,10 @@ Node timing
 ~~~~~~~~~~~
 
 The node takes one packet at a time. Its states, in ``clk_ring`` cycles,
-are listed below. While the node is in reset, up to and including the cycle
-in which its synchronizer releases it, it stays in ``RX_HEAD`` with
-``ring_in_ready`` at 0, so no packet is taken into logic in reset.
+are listed below. ``ring_in_ready`` is a flop that reset clears, so it is 0
+while the node is in reset and in its first cycle out of reset (``r+1``), and
+rises in cycle ``r+2`` with the node in ``RX_HEAD``. No packet is taken into
+logic in reset.
 
 .. list-table::
    :header-rows: 1

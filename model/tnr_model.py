@@ -613,6 +613,7 @@ class RingNode:
         self.sync_first = 0
         self.sync_second = 0
         self.state = RX_HEAD
+        self.receive_ready = 0
         self.head = 0
         self.word = 0
         self.response = (0, 0)
@@ -626,7 +627,7 @@ class RingNode:
     def outputs(self):
         sending = self.state in (TX_HEAD, TX_DATA)
         return {
-            "ring_in_ready": int(self.sync_second and self.state in (RX_HEAD, RX_DATA)),
+            "ring_in_ready": int(self.receive_ready),
             "ring_out_valid": int(sending),
             "ring_out_data": self.out_data,
         }
@@ -657,7 +658,7 @@ class RingNode:
 
         state = self.state
         if state == RX_HEAD:
-            if inputs["ring_in_valid"]:
+            if inputs["ring_in_valid"] and self.receive_ready:
                 self.head = inputs["ring_in_data"]
                 state = RX_DATA
         elif state == RX_DATA:
@@ -702,6 +703,7 @@ class RingNode:
             if inputs["ring_out_ready"]:
                 state = RX_HEAD
         self.state = state
+        self.receive_ready = int(state in (RX_HEAD, RX_DATA))
 
 
 CORE_INPUTS = ("rst_core_n", "rst_ring_n", "s_pix_tvalid", "s_pix_tlast", "s_pix_tuser", "s_pix_tdata",

@@ -388,7 +388,7 @@ module tnr_labeler (
     end
 
     // block vote
-    // state: [9:0] candidate, [18:10] counter, [19] block has a labelled pixel
+    // state: [9:0] candidate, [18:10] counter, [19] block has a labeled pixel
     logic [19:0] vote_state;
     logic [19:0] vote_in;
     logic [1:0]  vote_pixels;
@@ -439,8 +439,8 @@ module tnr_labeler (
     end
 
     // memories
-    // label row word: [9:0] label of the pair, [10] lane 0 labelled,
-    // [11] lane 1 labelled, [31:12] vote state of the block column
+    // label row word: [9:0] label of the pair, [10] lane 0 labeled,
+    // [11] lane 1 labeled, [31:12] vote state of the block column
     // merge entry: [9:0] parent, [10] linked, [11] marked
     // statistics entry: [21:0] count, [22] seed
     /* verilator lint_off UNUSEDSIGNAL */

@@ -48,9 +48,8 @@ module tnr_ring_node (
   logic [31:0] hold_header;
   logic [31:0] hold_data;
 
-  // receive_ready resets to 1 so that the node takes a header in its first
-  // cycle out of reset; the reset term keeps ring_in_ready low while held
-  assign ring_in_ready = receive_ready & reset_n;
+  // ring_in_ready is a flop cleared by reset, so it rises one cycle after release
+  assign ring_in_ready = receive_ready;
   assign in_transfer = ring_in_valid & ring_in_ready;
 
   assign for_this_node = (hold_header[27:20] == NODE) &&
@@ -130,7 +129,7 @@ module tnr_ring_node (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state <= RX_HEAD;
-      receive_ready <= 1'b1;
+      receive_ready <= 1'b0;
       request <= 1'b0;
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;

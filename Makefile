@@ -1,0 +1,114 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+.PHONY: FORCE
+FORCE:
+
+.DELETE_ON_ERROR:
+
+# flow settings
+include flow/config.mk
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+export FLOW_DIR := $(CURDIR)/flow
+export RESULTS_DIR := $(CURDIR)/build/flow
+export REPORTS_DIR := $(RESULTS_DIR)/reports
+LOG_DIR := $(RESULTS_DIR)/logs
+STAMP_DIR := $(RESULTS_DIR)/stamps
+ORFS_WORK := $(RESULTS_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+export SYNTH_ODB := $(ORFS_RESULTS)/1_synth.odb
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+
+# A stage reruns when the hash of its input files and settings changes, not
+# when a date does: each stamp is rewritten only if its hash differs.
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(foreach v,$(2),$(v)=$($(v)))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+define run_openroad
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(3) $(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
+endef
+
+# synthesis
+SYNTH_SETTINGS := DESIGN_JSON SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS
+SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk $(ADDITIONAL_LIBS)
+
+$(STAMP_DIR)/synth: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_ODB): $(STAMP_DIR)/synth
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) clean_synth synth
+
+.PHONY: synth
+synth: $(SYNTH_ODB)
+
+# floorplan and power grid
+FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN MACRO_HALO REMOVE_ABC_BUFFERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOORPLAN_INPUTS = $(ORFS_RESULTS)/1_2_yosys.v flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl
+PDN_INPUTS = $(RESULTS_DIR)/2_floorplan.odb flow/common.tcl flow/pdn.tcl
+
+$(STAMP_DIR)/floorplan: $(SYNTH_ODB) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
+	$(call run_openroad,flow/floorplan.tcl,2_floorplan)
+
+$(STAMP_DIR)/pdn: $(RESULTS_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(PDN_INPUTS),)
+
+$(RESULTS_DIR)/2_pdn.odb: $(STAMP_DIR)/pdn
+	$(call run_openroad,flow/pdn.tcl,2_pdn)
+
+.PHONY: floorplan
+floorplan: $(RESULTS_DIR)/2_pdn.odb
+
+# placement
+PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_RING
+GLOBAL_PLACE_INPUTS = $(RESULTS_DIR)/2_pdn.odb flow/common.tcl flow/global_place.tcl flow/scan.tcl $(SDC_FILE)
+PLACE_INPUTS = $(RESULTS_DIR)/3_1_global_place.odb flow/common.tcl flow/macros.tcl flow/place.tcl $(SDC_FILE)
+REPORT_INPUTS = $(RESULTS_DIR)/3_place.odb flow/common.tcl flow/report.tcl $(SDC_FILE)
+MODES := func shift
+
+$(STAMP_DIR)/global_place: $(RESULTS_DIR)/2_pdn.odb FORCE
+	$(call stamp,$(GLOBAL_PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(RESULTS_DIR)/3_1_global_place.odb: $(STAMP_DIR)/global_place
+	$(call run_openroad,flow/global_place.tcl,3_1_global_place)
+
+$(STAMP_DIR)/place: $(RESULTS_DIR)/3_1_global_place.odb FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place
+	$(call run_openroad,flow/place.tcl,3_place)
+
+$(STAMP_DIR)/report: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call stamp,$(REPORT_INPUTS),MODES)
+
+$(REPORTS_DIR)/timing_%.txt: $(STAMP_DIR)/report
+	$(call run_openroad,flow/report.tcl,3_report_$*,TNR_MODE=$*)
+
+.PHONY: place
+place: $(RESULTS_DIR)/3_place.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/timing_$(mode).txt)
+
+# checks
+.PHONY: check-floorplan flow-ci
+check-floorplan: $(RESULTS_DIR)/3_place.odb
+	openroad -no_init -exit -python scripts/check_floorplan.py $<
+
+flow-ci: $(RESULTS_DIR)/3_1_global_place.odb
+	$(call run_openroad,flow/check_constraints.tcl,ci_constraints_func,TNR_MODE=func)
+	$(call run_openroad,flow/check_constraints.tcl,ci_constraints_shift,TNR_MODE=shift)
+	openroad -no_init -exit -python scripts/check_floorplan.py $<
+
+# integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

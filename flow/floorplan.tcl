@@ -1,0 +1,175 @@
+source $::env(FLOW_DIR)/common.tcl
+load_design $::env(SYNTH_ODB)
+set block [ord::get_db_block]
+
+# netlist clean-up
+if {$::env(REMOVE_ABC_BUFFERS)} {
+  remove_buffers
+}
+
+# scan flops
+# Swap to scan flops here: scan_replace crashes once the power grid exists,
+# and the core must be sized with the larger scan cells.
+set_dft_config -clock_mixing no_mix
+scan_replace
+
+source $::env(FLOW_DIR)/macros.tcl
+
+# areas
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# core size
+# The die is held at the aspect ratio. The macro rows keep their heights, and
+# the four logic bands share what is left in the ratio 110:600:190:80
+# (south, band 1, band 2, north), which gives about 3480 x 2490 um for
+# 1.08 mm2 of cells.
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite CoreSite]
+  if {$site ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set margin [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set aspect $::env(DIE_ASPECT_RATIO)
+set height [expr {(-2.0 * ($aspect - 1) * $margin + sqrt(pow(2.0 * ($aspect - 1) * $margin, 2) + 4 * $aspect * $core_area)) / (2 * $aspect)}]
+
+proc macro_height {master} {
+  return [microns [[[ord::get_db] findMaster $master] getHeight]]
+}
+proc macro_width {master} {
+  return [microns [[[ord::get_db] findMaster $master] getWidth]]
+}
+proc row_up {value} {
+  upvar #0 row_height pitch
+  return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
+}
+set power_gap 20.0
+set fixed_height [expr {3 * [macro_height $sram_2p] + [macro_height $sram_1p] + $power_gap}]
+set band_share [expr {($height - $fixed_height) / 980.0}]
+if {$band_share * 80 < $::env(MACRO_HALO) + 5 * $row_height} {
+  error "core of [format %.0f $height] um height leaves no room for the logic bands"
+}
+set south_height [row_up [expr {110 * $band_share}]]
+set band1_height [row_up [expr {600 * $band_share}]]
+set band2_height [row_up [expr {190 * $band_share}]]
+set north_height [row_up [expr {80 * $band_share}]]
+
+set row_y(1) $south_height
+set row_y(2) [row_up [expr {$row_y(1) + [macro_height $sram_2p] + $band1_height}]]
+set row_y(3) [row_up [expr {$row_y(2) + [macro_height $sram_2p] + $power_gap}]]
+set row_y(4) [row_up [expr {$row_y(3) + [macro_height $sram_2p] + $band2_height}]]
+set core_height [row_up [expr {$row_y(4) + [macro_height $sram_1p] + $north_height}]]
+set core_width [expr {round((($core_height + 2 * $margin) * $aspect - 2 * $margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -site CoreSite
+
+# tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# macro columns
+# Rows 1 and 2 hold four 2P macros each, with five equal channels for the
+# streams. Row 3 uses columns 1 to 3; row 4 is packed to the east with the
+# same channel, so that the west ends of rows 3 and 4 hold logic.
+set width_2p [macro_width $sram_2p]
+set channel [expr {($core_width - 4 * $width_2p) / 5}]
+if {$channel < 2 * $::env(MACRO_HALO) + 40} {
+  error "channels of [format %.1f $channel] um are too narrow"
+}
+proc site_snap {value} {
+  upvar #0 site_width pitch
+  return [expr {round($value / $pitch) * $pitch}]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set column_x($column) [site_snap [expr {$channel + $column * ($width_2p + $channel)}]]
+}
+set east_x $core_width
+foreach name {ghost_mask label_map_1 label_map_0} {
+  set east_x [site_snap [expr {$east_x - $channel - [macro_width [dict get $masters $name]]}]]
+  set packed_x($name) $east_x
+}
+
+# macro placement
+foreach {row orientation names} $macro_rows {
+  set column [expr {$row == 3 ? 1 : 0}]
+  foreach name $names {
+    set inst [find_macro [dict get $masters $name] $name]
+    if {$row == 4} {
+      set x $packed_x($name)
+    } else {
+      set x $column_x($column)
+      incr column
+    }
+    place_macro -macro_name [$inst getName] \
+      -location [list [expr {$margin + $x}] [expr {$margin + $row_y($row)}]] \
+      -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# halos
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# channel blockages
+# Gaps narrower than this within a macro row are routing channels for the
+# streams. Cells are kept out of them and out of their mouths, one halo deep.
+set channel_limit 300.0
+set halo $::env(MACRO_HALO)
+foreach {row orientation names} $macro_rows {
+  set edges {}
+  foreach name $names {
+    set box [[find_macro [dict get $masters $name] $name] getBBox]
+    lappend edges [list [microns [$box xMin]] [microns [$box xMax]]]
+  }
+  lassign [row_span $row] bottom top
+  set edges [lsort -real -index 0 $edges]
+  set left $margin
+  foreach edge [concat $edges [list [list [expr {$margin + $core_width}] 0]]] {
+    set right [lindex $edge 0]
+    if {$right - $left > 0 && $right - $left < $channel_limit} {
+      create_blockage -region [list $left [expr {$bottom - $halo}] $right [expr {$top + $halo}]]
+    }
+    set left [lindex $edge 1]
+  }
+}
+
+# pins
+source $::env(FLOW_DIR)/pins.tcl
+
+# figures
+set report [open $::env(REPORTS_DIR)/floorplan.txt w]
+puts $report [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
+puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts $report [format "channel %.1f um" $channel]
+puts $report [format "bands: south %.2f, band 1 %.2f, band 2 %.2f, north %.2f um" \
+  $south_height $band1_height $band2_height $north_height]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts $report [format "%-36s %-4s %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]]]
+}
+close $report
+
+write_stage 2_floorplan

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Figures are from the run named in the
+row; slack at the slow corner (1.08 V, 125 C) with 5% derates and the locked
+uncertainty, unless the row says otherwise. Cell counts exclude the fourteen
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - ``synth_s16``
+     - ``27adea2``
+     - synthesis, ``NOISE_SEGMENTS`` 16
+     -
+     -
+     -
+     -
+     -
+     - 45,661 cells (43,311 without buffers and ties)
+   * - ``synth_s8``
+     - this landing
+     - synthesis, ``NOISE_SEGMENTS`` 8
+     -
+     -
+     -
+     -
+     -
+     - 32,674 cells (30,854 without buffers and ties)
+   * - ``bench``
+     - this landing
+     - ``signoff --only lock,design,bench``
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 runs pass; line rate 2.00
+   * - ``mutants``
+     - ``27adea2``
+     - ``signoff --only mutants,coverage``
+     -
+     -
+     -
+     -
+     -
+     - lines 99.4%, branches 97.7%, mutants 26 of 30 and 17 of 20

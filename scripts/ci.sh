@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# runs each integration check, keeps going after a failure, and prints the count
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+run_check() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    mkdir -p build/ci
+    echo "ci: $name"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        tail -n 3 "$log"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -n 40 "$log"
+    fi
+}
+
+# function checks on the sources
+run_check function signoff run signoff/tnr.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/signoff_function
+
+# flow through global placement, with its constraint and floorplan checks
+run_check flow make flow-ci NUM_CORES="$jobs"
+
+# constraints and taps on the placed database
+run_check early signoff run signoff/tnr.toml -j "$jobs" --early build/flow/3_1_global_place.odb --out build/ci/signoff_early
+
+for name in "${failures[@]}"; do
+    echo "ci: failed $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,67 @@
+Karakoram-TNR
+=============
+
+Karakoram-TNR is the raw-domain temporal noise reducer with ghost suppression
+of an automotive camera ISP. It blends each Bayer frame with the filtered
+previous frame from the frame buffer, finds motion with a same-colour 3 x 3
+window against a piecewise-linear noise model, labels moving regions in one
+pass, and resets the blend history in moving pixels and in blocks of last
+frame's ghost regions. It takes two 12-bit pixels a cycle at 105 MHz and is
+one flat block, `tnr`, in IHP SG13G2 with fourteen SRAM macros.
+
+![placed layout](runs/layout_place.png)
+
+The picture is the placed design of the run in `runs/place_first.rst`.
+
+Targets and results
+-------------------
+
+Figures come from commit `RESULTS_COMMIT` (this landing) unless the row says
+otherwise. Figures that rest on the kit's SRAM timing views are estimates
+until the design is routed and extracted.
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| Line rate | 2 pixels per cycle | 2.00 (lowest line of the workload run) | `signoff --only bench` |
+| Bench against model | cycle for cycle, every run | 11 of 11 runs pass | `signoff --only bench` |
+| Coverage | 90% lines and branches | 99.4% lines, 97.7% branches | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (7 survivors listed) | `signoff --only mutants` |
+| Logic cells | about 31,000 (`NOISE_SEGMENTS` 8 to 24) | 30,854 at 8 segments | `runs/synth_first.rst` |
+| Core clock | 9.52 ns, slow corner, 5% OCV | PLACE_WNS | `runs/place_first.rst` |
+| Utilization | 53% | PLACE_UTIL | `runs/place_first.rst` |
+| Aspect ratio | 1.4:1, long edge south | PLACE_ASPECT | `runs/place_first.rst` |
+| Routing, DRC, LVS, IR drop | clean, 3% per rail | not run yet | open |
+
+Closed and open
+---------------
+
+Closed in this landing: the specification (`doc/plan.rst`, `doc/interface.rst`),
+the review table (`doc/design_review.rst`), the Python model with eleven
+generated cases, the full RTL, the self-checking bench, constraints for both
+modes, and the flow through placement on the designed floorplan.
+
+Open: clock tree, routing, GDS and a full sign-off run; the scan flush script
+and the four-state Icarus check; the survivors of the mutant draw; the items
+in `signoff/pending`. The design is not signed off.
+
+Tools
+-----
+
+The project needs the machine's EDA tools on `PATH`: `signoff` (the sign-off
+command; only SIGNOFF PASS counts as signed off), OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator and
+Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
+
+Use
+---
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: `signoff --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database and the floorplan check |
+| `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/flow` |
+| `scripts/sim.sh CASE...` | the top-level bench in Verilator outside sign-off |
+| `python3 model/make_cases.py` | regenerates `tests/cases` from the model |
+| `python3 model/check_labeling.py` | the model's labeling against a flood fill |
+
+`build/` is not part of the repository; every result is rebuilt from the
+committed files.
