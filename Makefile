@@ -103,7 +103,9 @@ place: $(RESULTS_DIR)/3_place.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/timing_
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $<
 
-flow-ci: $(RESULTS_DIR)/3_1_global_place.odb
+# global placement leaves cells in the macro halos until legalization, so the
+# floorplan check reads the legalized database
+flow-ci: $(RESULTS_DIR)/3_place.odb
 	$(call run_openroad,flow/check_constraints.tcl,ci_constraints_func,TNR_MODE=func)
 	$(call run_openroad,flow/check_constraints.tcl,ci_constraints_shift,TNR_MODE=shift)
 	openroad -no_init -exit -python scripts/check_floorplan.py $<

@@ -287,9 +287,13 @@ All macros sit behind wrappers that tie the BIST inputs off and ``A_DLY`` and
 Sizing
 ------
 
-The register file holds the noise model twice (staging and active), so
-``NOISE_SEGMENTS`` moves the cell count most. Its value and the cell count per
-unit are recorded from the first synthesis in the run records.
+The register file holds the noise model twice (staging and active), and the
+noise model selects among all segments of two channels per lane, so
+``NOISE_SEGMENTS`` moves the cell count most: each segment costs about 1,560
+cells. The first synthesis gave 43,311 logic cells (without buffers and tie
+cells) at 16 segments and 30,854 at 8, so ``NOISE_SEGMENTS`` is 8, the value in
+the accepted range of 8 to 24 that comes nearest the planned 31,000. The
+cell count per unit is kept in the run records.
 
 Physical plan
 -------------

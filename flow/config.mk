@@ -44,5 +44,3 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
-export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.03

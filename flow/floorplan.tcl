@@ -31,10 +31,15 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 # core size
-# The die is held at the aspect ratio. The macro rows keep their heights, and
-# the four logic bands share what is left in the ratio 110:600:190:80
-# (south, band 1, band 2, north), which gives about 3480 x 2490 um for
-# 1.08 mm2 of cells.
+# The kit's macros are 685.49 x 385.37 um (2P 1024x32), 784.48 x 336.46 um
+# (1P 1024x64) and 416.64 x 191.34 um (1P 512x32), 3.51 mm2 for all fourteen.
+# The core holds cells and macros at the target utilization, and the die,
+# core plus margin, is held at the aspect ratio: with w = a (h + 2m) - 2m and
+# w h = area, h solves a h^2 + 2 (a - 1) m h - area = 0. The macro rows keep
+# their heights (three of 385.37, one of 336.46, and a 20 um gap between rows
+# 2 and 3), and the four logic bands share the rest in the ratio 110:600:190:80
+# (south, band 1, band 2, north). For 1.08 mm2 of cells this gives about
+# 3480 x 2490 um, with channels of 147 um in rows 1 and 2.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite CoreSite]
   if {$site ne "NULL"} break

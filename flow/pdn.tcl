@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # Metal1 rails reach TopMetal1 through stacked vias; the TopMetal2 straps
-# are the block's supply pins.
+# are the block's supply pins. Strap widths and the 75.6 um pitch are a first
+# sizing for the 3% static drop limit on each rail.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary

@@ -32,9 +32,9 @@ proc clock_source {net} {
   return $source
 }
 
-# A register whose output feeds only another register's data pin may be a
-# synchronizer's first stage, which must not end a chain.
-proc feeds_one_register {inst} {
+# A register that drives a port, or only another register's data pin (as a
+# synchronizer's first stage does), must not end a chain.
+proc unfit_chain_end {inst} {
   set net [[$inst findITerm Q] getNet]
   if {[llength [$net getBTerms]]} { return 1 }
   set loads {}
@@ -87,7 +87,7 @@ foreach {clock count first} [list clk_core $::env(SCAN_CHAINS_CORE) 0 clk_ring $
     }
     set members [concat $falling $rising]
     for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
-      if {![feeds_one_register [lindex $members $last]]} break
+      if {![unfit_chain_end [lindex $members $last]]} break
     }
     if {$last < 0} { error "chain [expr {$first + $index}] has no register that may end it" }
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]

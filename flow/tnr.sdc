@@ -28,7 +28,8 @@ if {$mode eq "func"} {
   # functional mode: scan is off, clock gates and reset synchronizers work normally
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } elseif {$mode eq "shift"} {
-  # shift mode: every scan flop takes its scan input and resets are bypassed
+  # shift mode: scan flops take their scan inputs, clock gates are held open
+  # and the reset synchronizers are bypassed
   set_case_analysis 1 [get_ports {scan_en scan_mode}]
 }
 
@@ -86,25 +87,27 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
 set_input_delay {*}$core_clock -max $core_scan_budget $scan_controls
 set_input_delay {*}$core_clock -min 0.0 $scan_controls
 
-# In the flow, scan_en and scan_mode are free but only change between shift
-# cycles, which run at 40 ns: give them four core periods instead of one.
 if {$mode eq "flow"} {
+  # In the flow, scan_en and scan_mode are free but only change between shift
+  # cycles, which run at 40 ns: give them four core periods instead of one.
   set_multicycle_path 4 -setup -from $scan_controls
   set_multicycle_path 3 -hold -from $scan_controls
 }
 
 # asynchronous resets
-# rst_core_n and rst_ring_n assert asynchronously and are released through
-# synchronizers, so no clock relation holds: bound the wire to one core period
-# and drop the hold check.
 set resets [get_ports {rst_core_n rst_ring_n}]
+# rst_core_n and rst_ring_n assert asynchronously and are released through
+# synchronizers of their own clock: bound the wire to one core period
 set_max_delay 9.52 -ignore_clock_latency -from $resets
+# no clock relation holds for them, so there is no hold check
 set_false_path -hold -from $resets
 
 # clock crossings
-# clk_core and clk_ring are asynchronous and every crossing is synchronized:
-# bound each crossing to one core period and drop its hold check.
+# clk_core into clk_ring: asynchronous and synchronized, bounded to one core period
 set_max_delay 9.52 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_max_delay 9.52 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# no hold relation between the two clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# clk_ring into clk_core: asynchronous and synchronized, bounded to one core period
+set_max_delay 9.52 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# no hold relation between the two clocks
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

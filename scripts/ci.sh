@@ -27,11 +27,11 @@ run_check() {
 # function checks on the sources
 run_check function signoff run signoff/tnr.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/signoff_function
 
-# flow through global placement, with its constraint and floorplan checks
+# flow through placement, with its constraint and floorplan checks
 run_check flow make flow-ci NUM_CORES="$jobs"
 
 # constraints and taps on the placed database
-run_check early signoff run signoff/tnr.toml -j "$jobs" --early build/flow/3_1_global_place.odb --out build/ci/signoff_early
+run_check early signoff run signoff/tnr.toml -j "$jobs" --early build/flow/3_place.odb --out build/ci/signoff_early
 
 for name in "${failures[@]}"; do
     echo "ci: failed $name"
