@@ -28,7 +28,7 @@ macros.
      -
      - 45,661 cells (43,311 without buffers and ties)
    * - ``synth_s8``
-     - this landing
+     - ``9b5ee3f``
      - synthesis, ``NOISE_SEGMENTS`` 8
      -
      -
@@ -37,7 +37,7 @@ macros.
      -
      - 32,674 cells (30,854 without buffers and ties)
    * - ``bench``
-     - this landing
+     - ``b9eceba``
      - ``signoff --only lock,design,bench``
      -
      -
@@ -54,3 +54,12 @@ macros.
      -
      -
      - lines 99.4%, branches 97.7%, mutants 26 of 30 and 17 of 20
+   * - ``place_first``
+     - ``b9eceba``
+     - placement, ideal clocks
+     - +0.32 (func)
+     - 0
+     - macro inputs -0.60 slow, -0.24 fast
+     - not routed
+     - not run
+     - 792,118 um2 of cells, 53.75%

@@ -16,8 +16,8 @@ The picture is the placed design of the run in `runs/place_first.rst`.
 Targets and results
 -------------------
 
-Figures come from commit `RESULTS_COMMIT` (this landing) unless the row says
-otherwise. Figures that rest on the kit's SRAM timing views are estimates
+Figures come from the commits that the run records name (`b9eceba` for the
+placed design and the bench, `27adea2` for the mutant draw). Figures that rest on the kit's SRAM timing views are estimates
 until the design is routed and extracted.
 
 | Target | Specification | Result | Source |
@@ -27,9 +27,10 @@ until the design is routed and extracted.
 | Coverage | 90% lines and branches | 99.4% lines, 97.7% branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (7 survivors listed) | `signoff --only mutants` |
 | Logic cells | about 31,000 (`NOISE_SEGMENTS` 8 to 24) | 30,854 at 8 segments | `runs/synth_first.rst` |
-| Core clock | 9.52 ns, slow corner, 5% OCV | PLACE_WNS | `runs/place_first.rst` |
-| Utilization | 53% | PLACE_UTIL | `runs/place_first.rst` |
-| Aspect ratio | 1.4:1, long edge south | PLACE_ASPECT | `runs/place_first.rst` |
+| Core clock | 9.52 ns, slow corner, 5% OCV | +0.32 ns setup slack after placement, ideal clocks (estimate) | `runs/place_first.rst` |
+| Utilization | 53% | 53.75% after placement | `runs/place_first.rst` |
+| Aspect ratio | 1.4:1, long edge south | 1.400, die 3,376 x 2,412 um | `runs/place_first.rst` |
+| Macro input hold | met after the clock tree | -0.60 ns slow, -0.24 ns fast with ideal clocks | `runs/place_first.rst` |
 | Routing, DRC, LVS, IR drop | clean, 3% per rail | not run yet | open |
 
 Closed and open
