@@ -110,6 +110,11 @@ flow-ci: $(RESULTS_DIR)/3_place.odb
 	$(call run_openroad,flow/check_constraints.tcl,ci_constraints_shift,TNR_MODE=shift)
 	openroad -no_init -exit -python scripts/check_floorplan.py $<
 
+# own checks
+.PHONY: four-state
+four-state: $(SYNTH_ODB)
+	bash scripts/four_state.sh $(ORFS_RESULTS)/1_2_yosys.v
+
 # integration
 .PHONY: ci
 ci:

@@ -30,6 +30,9 @@ run_check function signoff run signoff/tnr.toml -j "$jobs" --only lock,design,be
 # flow through placement, with its constraint and floorplan checks
 run_check flow make flow-ci NUM_CORES="$jobs"
 
+# four-state simulation of the synthesized netlist
+run_check four_state bash scripts/four_state.sh
+
 # constraints and taps on the placed database
 run_check early signoff run signoff/tnr.toml -j "$jobs" --early build/flow/3_place.odb --out build/ci/signoff_early
 

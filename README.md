@@ -41,9 +41,15 @@ the review table (`doc/design_review.rst`), the Python model with eleven
 generated cases, the full RTL, the self-checking bench, constraints for both
 modes, and the flow through placement on the designed floorplan.
 
-Open: clock tree, routing, GDS and a full sign-off run; the scan flush script
-and the four-state Icarus check; the survivors of the mutant draw; the items
-in `signoff/pending`. The design is not signed off.
+The four-state Icarus check (`scripts/four_state.sh`) passes on the
+synthesized netlist: every control output is 0 or 1 after reset and after
+`INIT`. It fails, as it should, on a copy of the netlist with `ring_in_ready`
+cut from its driver.
+
+Open: clock tree, routing, GDS and a full sign-off run; the scan flush script;
+the four-state check on the final netlist; better tests for the survivors of
+the mutant draw (`runs/mutants_first.rst`); the items in `signoff/pending`.
+The design is not signed off.
 
 Tools
 -----
@@ -58,9 +64,10 @@ Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: `signoff --only lock,design,bench,mutants`, the flow through placement with its constraint and floorplan checks, the four-state check and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/flow` |
 | `scripts/sim.sh CASE...` | the top-level bench in Verilator outside sign-off |
+| `make four-state` | the four-state Icarus check of the synthesized netlist |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the model |
 | `python3 model/check_labeling.py` | the model's labeling against a flood fill |
 
