@@ -111,7 +111,10 @@ flow-ci: $(RESULTS_DIR)/3_place.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $<
 
 # own checks
-.PHONY: four-state
+.PHONY: four-state scan-flush
+scan-flush: $(RESULTS_DIR)/3_place.odb
+	bash scripts/scan_flush.sh $< $(RESULTS_DIR)/scan_chains.def
+
 four-state: $(SYNTH_ODB)
 	bash scripts/four_state.sh $(ORFS_RESULTS)/1_2_yosys.v
 

@@ -33,6 +33,9 @@ run_check flow make flow-ci NUM_CORES="$jobs"
 # four-state simulation of the synthesized netlist
 run_check four_state bash scripts/four_state.sh
 
+# scan shift through every chain of the placed netlist
+run_check scan_flush bash scripts/scan_flush.sh
+
 # constraints and taps on the placed database
 run_check early signoff run signoff/tnr.toml -j "$jobs" --early build/flow/3_place.odb --out build/ci/signoff_early
 

@@ -46,8 +46,14 @@ synthesized netlist: every control output is 0 or 1 after reset and after
 `INIT`. It fails, as it should, on a copy of the netlist with `ring_in_ready`
 cut from its driver.
 
-Open: clock tree, routing, GDS and a full sign-off run; the scan flush script;
-the four-state check on the final netlist; better tests for the survivors of
+The scan flush (`scripts/scan_flush.sh`) shifts a pseudo-random stream
+through all nine chains of the placed netlist in Icarus, with both clocks at
+40 ns, and compares every scan output: 2,629 bits, no error. With one flop's
+scan input tied low in a copy of the netlist, it fails on that chain (101 bits
+wrong).
+
+Open: clock tree, routing, GDS and a full sign-off run; the four-state check
+and the scan flush on the final netlist; better tests for the survivors of
 the mutant draw (`runs/mutants_first.rst`); the items in `signoff/pending`.
 The design is not signed off.
 
@@ -64,10 +70,11 @@ Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff --only lock,design,bench,mutants`, the flow through placement with its constraint and floorplan checks, the four-state check and `signoff --early` on the placed database |
+| `make ci` | the test command: `signoff --only lock,design,bench,mutants`, the flow through placement with its constraint and floorplan checks, the four-state check, the scan flush and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/flow` |
 | `scripts/sim.sh CASE...` | the top-level bench in Verilator outside sign-off |
 | `make four-state` | the four-state Icarus check of the synthesized netlist |
+| `make scan-flush` | the scan flush through every chain of the placed netlist |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the model |
 | `python3 model/check_labeling.py` | the model's labeling against a flood fill |
 
