@@ -98,6 +98,76 @@ $(REPORTS_DIR)/timing_%.txt: $(STAMP_DIR)/report
 .PHONY: place
 place: $(RESULTS_DIR)/3_place.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/timing_$(mode).txt)
 
+# clock tree
+CTS_INPUTS = $(RESULTS_DIR)/3_place.odb flow/common.tcl flow/macros.tcl flow/clock_lead.tcl flow/cts.tcl $(SDC_FILE)
+STAGE_REPORT_INPUTS = flow/common.tcl flow/macros.tcl flow/clock_lead.tcl flow/stage_report.tcl $(SDC_FILE)
+
+$(STAMP_DIR)/cts: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),MACRO_HALO)
+
+$(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts
+	$(call run_openroad,flow/cts.tcl,4_cts)
+
+$(STAMP_DIR)/report_4_cts: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/4_cts.odb $(STAGE_REPORT_INPUTS),MODES)
+
+$(REPORTS_DIR)/4_cts_%.txt: $(STAMP_DIR)/report_4_cts
+	$(call run_openroad,flow/stage_report.tcl,4_report_$*,STAGE=4_cts TNR_MODE=$*)
+
+.PHONY: cts
+cts: $(RESULTS_DIR)/4_cts.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/4_cts_$(mode).txt)
+
+# routing
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+GLOBAL_ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb flow/common.tcl flow/global_route.tcl $(SDC_FILE)
+ROUTE_INPUTS = $(RESULTS_DIR)/5_1_grt.odb flow/common.tcl flow/route.tcl $(SDC_FILE)
+
+$(STAMP_DIR)/global_route: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route
+	$(call run_openroad,flow/global_route.tcl,5_1_grt)
+
+$(STAMP_DIR)/report_5_1_grt: $(RESULTS_DIR)/5_1_grt.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/5_1_grt.odb $(STAGE_REPORT_INPUTS),MODES)
+
+$(REPORTS_DIR)/5_1_grt_%.txt: $(STAMP_DIR)/report_5_1_grt
+	$(call run_openroad,flow/stage_report.tcl,5_1_report_$*,STAGE=5_1_grt TNR_MODE=$*)
+
+.PHONY: global-route
+global-route: $(RESULTS_DIR)/5_1_grt.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/5_1_grt_$(mode).txt)
+
+$(STAMP_DIR)/route: $(RESULTS_DIR)/5_1_grt.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/route
+	$(call run_openroad,flow/route.tcl,5_route)
+
+$(STAMP_DIR)/report_6_final: $(RESULTS_DIR)/6_final.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/6_final.odb $(STAGE_REPORT_INPUTS),MODES)
+
+$(REPORTS_DIR)/6_final_%.txt: $(STAMP_DIR)/report_6_final
+	$(call run_openroad,flow/stage_report.tcl,6_report_$*,STAGE=6_final TNR_MODE=$*)
+
+# The layer map's LEF paths count from the DEF's folder, so the GDS is
+# streamed with a technology file written beside the DEF.
+KLAYOUT_LYT := $(RESULTS_DIR)/klayout.lyt
+GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+
+$(KLAYOUT_LYT): $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	  --reference-dir $(RESULTS_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(KLAYOUT_LYT)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/6_final.def \
+	  -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(KLAYOUT_LYT) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+
+.PHONY: route
+route: $(RESULTS_DIR)/6_final.gds $(foreach mode,$(MODES),$(REPORTS_DIR)/6_final_$(mode).txt)
+
 # checks
 .PHONY: check-floorplan flow-ci
 check-floorplan: $(RESULTS_DIR)/3_place.odb

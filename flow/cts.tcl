@@ -3,15 +3,14 @@ source $::env(FLOW_DIR)/macros.tcl
 source $::env(FLOW_DIR)/clock_lead.tcl
 load_design $::env(RESULTS_DIR)/3_place.odb
 estimate_parasitics -placement
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 # macro clock pins
-# The macros come off clk_core before the tree is built and are hung on a
-# branch of their own from the port afterwards. The register tree is then
-# delayed at its root until the macros lead the register mean by the target:
-# their data-in hold needs about 1.0 ns, and only a delay ahead of the
-# register root adds it without adding skew among the registers.
+# The macros come off clk_core before the tree is built and hang on a short
+# branch of their own from the port afterwards. Their data-in hold needs about
+# 1.0 ns, which an early branch gives without buffers on the data pins: the
+# register tree has about 3.7 ns of latency at the slow corner, the macro
+# branch under 2.5 ns.
 set core_net [[$block findBTerm clk_core] getNet]
 set macro_pins {}
 foreach iterm [$core_net getITerms] {
@@ -21,20 +20,19 @@ foreach iterm $macro_pins { $iterm disconnect }
 puts "[llength $macro_pins] macro clock pins taken off clk_core"
 
 # register trees
-# Leaves are clustered by six rather than the Liberty limit of eight, which
-# leaves every leaf, band 2 included, room for an ECO sink.
-set cts_flags {
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-  -root_buf sg13g2_buf_16
-  -sink_clustering_enable
-  -sink_clustering_size 6
-  -sink_clustering_max_diameter 60
-  -distance_between_buffers 100
-  -balance_levels
-  -repair_clock_nets
+# Leaves are clustered by six rather than eight, the Liberty limit, to keep
+# room for an ECO sink. Small gated nets get H-tree leaves of up to eight
+# all the same; band 2 splits them below.
+# The tree gets no non-default rule: repair_timing can stop on ODB-0445 with one.
+clock_tree_synthesis \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 6 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -repair_clock_nets \
   -apply_ndr none
-}
-clock_tree_synthesis {*}$cts_flags
 
 # macro branch
 # One buffer at the port feeds a buffer for each macro row, and each of those
@@ -84,25 +82,95 @@ dict for {row leaves} $leaves_by_row {
 }
 repair_clock_nets
 
-# register root delay
-# Delay cells ahead of the register root raise the lead to the target. Each
-# moves every register alike, so skew among them is unchanged.
-set lead_target 1.15
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set lead [macro_clock_lead]
-set delay_count 0
-while {$lead < $lead_target} {
-  if {[incr delay_count] > 6} { error [format "macro clock lead %.3f ns after 6 delay cells" $lead] }
-  set loads {}
-  foreach iterm [$core_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_macro_root"} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+# band 2 leaves
+# A band 2 leaf over six is split by a copy of its buffer on the same parent,
+# placed on the same spot, so that the moved sinks keep their latency.
+proc band2_leaves {} {
+  set block [ord::get_db_block]
+  set bottom [lindex [row_span 3] 1]
+  set top [lindex [row_span 4] 0]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {[lsearch -glob [lmap sink $sinks { [[$sink getInst] getMaster] getName }] sg13g2_buf_*] >= 0} continue
+    set y [microns [lindex [$driver getAvgXY] 2]]
+    if {$y > $bottom && $y < $top} { lappend found [list $net $driver $sinks] }
   }
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net clk_core -load_pins $loads \
-    -location [list [microns [$core xMin]] [microns [$root_box yMin]]] \
-    -buffer_name clkdly_register_root$delay_count -net_name clk_core_register_root$delay_count
-  estimate_parasitics -placement
-  set lead [macro_clock_lead]
+  return $found
 }
-puts [format "macro clock lead %.3f ns, %d delay cells" $lead $delay_count]
-write_db /tmp/cts_work/after_cts.odb
+# A parent with eight loads is split the same way first.
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] } else { lappend loads $iterm }
+  }
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} { error "[$net getName] is not driven by a tree buffer" }
+  set parent [[$buffer findITerm A] getNet]
+  if {[llength [$parent getITerms]] > 8} { split_clock_net $parent }
+  set parent [[$buffer findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+  $copy setLocation {*}[$buffer getLocation]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm X] connect $copy_net
+  set loads [lsort -integer -index 0 [lmap load $loads { list [lindex [$load getAvgXY] 1] $load }]]
+  foreach entry [lrange $loads [expr {[llength $loads] / 2}] end] {
+    set load [lindex $entry 1]
+    $load disconnect
+    $load connect $copy_net
+  }
+}
+set split_count 0
+foreach leaf [band2_leaves] {
+  lassign $leaf net driver sinks
+  if {[llength $sinks] <= 6} continue
+  split_clock_net $net
+  incr split_count
+}
+puts "$split_count band 2 clock leaves split"
+
+# legalization of the tree
+# The tree is legalized before repair, so that repair cells do not push
+# clock buffers away from their sinks.
+detailed_placement
+
+# timing repair with the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# tree checks
+# Clock nets may drive at most eight loads, dummy loads included, as for the
+# Liberty limit.
+set worst_fanout 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [llength [lsearch -all -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]]
+  set worst_fanout [expr {max($worst_fanout, $loads)}]
+}
+set band2_worst 0
+foreach leaf [band2_leaves] { set band2_worst [expr {max($band2_worst, [llength [lindex $leaf 2]])}] }
+set lead [macro_clock_lead]
+puts [format "clock fanout %d, band 2 leaf fanout %d, macro clock lead %.3f ns" $worst_fanout $band2_worst $lead]
+if {$worst_fanout > 8 || $band2_worst > 6 || $lead < 1.1} { write_stage 4_cts_failed }
+if {$worst_fanout > 8} { error "a clock net drives $worst_fanout loads, over the limit of 8" }
+if {$band2_worst > 6} { error "a band 2 clock leaf drives $band2_worst loads, over 6" }
+if {$lead < 1.1} { error [format "macros lead the register mean by %.3f ns, under 1.1 ns" $lead] }
+
+write_stage 4_cts

@@ -63,3 +63,12 @@ macros.
      - not routed
      - not run
      - 792,118 um2 of cells, 53.75%
+   * - ``cts_first``
+     - this landing
+     - clock tree, not converged
+     - -0.077 (func)
+     - -0.077
+     - -0.252 slow, -0.229 fast
+     - not routed
+     - not run
+     - macro lead 1.40 ns; leaf slew 692 ps

@@ -29,8 +29,9 @@ none was proved or simulated.
      - The bit is carried through the mark phase but no case makes a label
        whose root differs only there.
    * - ``tnr_labeler.sv:310`` ``loop_step`` stuck at 1 in ``issue_label``
-     - A label-row read issued outside a step is harmless while steps come
-       back to back or the read address does not move.
+     - ``issue_label`` is read only in the cycle after it loads, by
+       ``wait_label``, so loading it in other cycles changes nothing; the
+       mutant looks equivalent, but the proof did not finish on this design.
    * - ``tnr_motion.sv:124`` ``difference_valid`` never reset
      - As for ``blend_valid``.
    * - ``tnr_sram_1p.sv:18`` ``~write`` stuck at 1 in the ghost-mask read enable

@@ -1,0 +1,83 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_lead.tcl
+set stage $::env(STAGE)
+set mode $::env(TNR_MODE)
+
+# libraries with a typical corner for clock slew
+define_corners slow fast typical
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+foreach lib [concat $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $::env(ADDITIONAL_TYP_LIBS)] {
+  read_liberty -corner typical $lib
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# parasitics
+if {$stage eq "4_cts"} {
+  estimate_parasitics -placement
+} elseif {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(RESULTS_DIR)/$stage.spef
+  write_spef $spef
+  foreach corner {slow fast typical} { read_spef -corner $corner $spef }
+}
+
+set file [open $::env(REPORTS_DIR)/${stage}_$mode.txt w]
+puts $file "$stage, mode $mode"
+
+# slack
+foreach corner {slow fast} {
+  puts $file [format "%s setup WNS %.3f ns, TNS %.3f ns" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner]]
+  puts $file [format "%s hold WNS %.3f ns, TNS %.3f ns" $corner \
+    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+
+# clock arrival at the registers
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+foreach clock {clk_core clk_ring} {
+  foreach corner {slow fast typical} {
+    set times {}
+    dict for {pin corners} [dict get $latencies $clock] { lappend times [sta::time_sta_ui [dict get $corners $corner]] }
+    set times [lsort -real $times]
+    puts $file [format "%s %s register latency min %.3f mean %.3f max %.3f ns, spread %.3f ns, %d registers" \
+      $clock $corner [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]
+  }
+}
+puts $file [format "macro clock lead %.3f ns (slow, latest macro clock pin against the register mean)" [macro_clock_lead]]
+
+# clock pin slew
+sta::redirect_string_begin
+foreach pin [concat [sta::all_registers -clock_pins] [macro_clock_pins]] {
+  report_slews -scenes typical -digits 4 $pin
+}
+set slews [sta::redirect_string_end]
+set worst 0.0
+set worst_pin ""
+foreach line [split $slews \n] {
+  if {![regexp {^(\S+) \^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $line -> name rise fall]} continue
+  set slew [expr {max($rise, $fall)}]
+  if {$slew > $worst} { set worst $slew; set worst_pin $name }
+}
+if {$worst_pin eq ""} { error "no clock pin slew read at the typical corner" }
+puts $file [format "typical clock pin slew %.0f ps at %s" [expr {$worst * 1000}] $worst_pin]
+close $file
+
+set file $::env(REPORTS_DIR)/${stage}_$mode.txt
+foreach corner {slow fast} {
+  report_clock_skew -setup -scenes $corner >> $file
+  report_clock_skew -hold -scenes $corner >> $file
+  report_clock_latency -scenes $corner >> $file
+  report_checks -scenes $corner -path_delay max -group_path_count 1 -format end >> $file
+  report_checks -scenes $corner -path_delay min -group_path_count 1 -format end >> $file
+}
+report_checks -scenes slow -path_delay max -group_path_count 2 -format full_clock_expanded -digits 3 >> $file
+report_checks -scenes fast -path_delay min -group_path_count 2 -format full_clock_expanded -digits 3 >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
