@@ -65,10 +65,10 @@ macros.
      - 792,118 um2 of cells, 53.75%
    * - ``cts_first``
      - this landing
-     - clock tree, not converged
-     - -0.077 (func)
-     - -0.077
-     - -0.252 slow, -0.229 fast
-     - not routed
+     - clock tree; global route stopped in hold repair
+     - -0.068 (func)
+     - -0.068
+     - +0.024 slow, -0.030 fast
+     - 0 (global route)
      - not run
      - macro lead 1.40 ns; leaf slew 692 ps

@@ -31,7 +31,7 @@ until the design is routed and extracted.
 | Utilization | 53% | 53.75% after placement | `runs/place_first.rst` |
 | Aspect ratio | 1.4:1, long edge south | 1.400, die 3,376 x 2,412 um | `runs/place_first.rst` |
 | Macro input hold | met after the clock tree | -0.60 ns slow, -0.24 ns fast with ideal clocks | `runs/place_first.rst` |
-| Clock tree | slew 150 ps, macro lead 1.1 ns | first attempt: lead 1.40 ns, slew 692 ps, setup -0.077 ns, hold -0.25 ns (not converged) | `runs/cts_first.rst` |
+| Clock tree | slew 150 ps, macro lead 1.1 ns | first attempt: lead 1.40 ns, slew 692 ps, setup -0.068 ns, hold -0.030 ns fast (not converged) | `runs/cts_first.rst` |
 | Routing, DRC, LVS, IR drop | clean, 3% per rail | not run yet | open |
 
 Closed and open
@@ -54,8 +54,8 @@ scan input tied low in a copy of the netlist, it fails on that chain (101 bits
 wrong).
 
 Open: a converged clock tree (the first attempt is in `runs/cts_first.rst`),
-routing and GDS (the stages `make global-route` and `make route` are written
-but have not run), a full sign-off run; the four-state check
+routing and GDS (global route reached zero overflow but its hold repair was
+stopped; `make route` has not run), a full sign-off run; the four-state check
 and the scan flush on the final netlist; better tests for the survivors of
 the mutant draw (`runs/mutants_first.rst`); the items in `signoff/pending`.
 The design is not signed off.
