@@ -352,6 +352,19 @@ def natural_frames(rng, count, sigma_cur=8.0, sigma_ref=4.0, objects=MOVING_OBJE
     return frames
 
 
+def tiled_rows(rng, width, rows, sigma_cur=8.0, sigma_ref=4.0):
+    cur = [[0] * width for _ in range(rows)]
+    ref = [[0] * width for _ in range(rows)]
+    history = [[0] * width for _ in range(rows)]
+    for y in range(rows):
+        for x in range(width):
+            value = background(x % WIDTH, y)
+            cur[y][x] = clip(value + rng.gauss(0, sigma_cur))
+            ref[y][x] = clip(value + rng.gauss(0, sigma_ref))
+            history[y][x] = rng.randint(0, 15)
+    return cur, ref, history
+
+
 def mask_frame(rows, history=5):
     cur = [[0] * WIDTH for _ in range(HEIGHT)]
     ref = [[0] * WIDTH for _ in range(HEIGHT)]
@@ -949,17 +962,67 @@ def case_core_reset():
     master.add_wait(frames_done(1))
     status_reads(bench, "after frame")
 
+    # active tables after a core reset
+    weights = [100 + 9 * n for n in range(16)]
+    master.add(*[write(0x010 + n, weights[n], "BLEND_WEIGHT[%d] %d" % (n, weights[n])) for n in range(16)])
+    master.add(*natural_noise_writes(), write(0x003, 1, "COMMIT new tables"))
+    streams_wait(bench, commit_pending)
+    pix, ref = frame_beats(*natural_frames(bench.rng, 1, first=7)[0])
+    bench.pix.add_beats(pix[:1100])
+    bench.ref.add_beats(ref[:1100])
+    resets.add_pulse("core", 40, lambda sim: len(sim.core.frames_done) == 1 and sim.core.state == tm.FRAME
+                     and sim.core.steps > 1000, "mid-frame on the new tables")
+
+    # no commit after this reset, so the frame runs at the reset size of 1920 x 1280;
+    # two output rows are enough to see the blend table, and a reset ends the frame
+    reset_width = tm.reset_registers()[0x001] & 0xFFF
+    reset_pairs = reset_width // 2
+    wide_beats = 4 * reset_pairs + 8
+    pix, ref = frame_beats(*tiled_rows(bench.rng, reset_width, 5))
+    bench.pix.add_beats(pix[:wide_beats])
+    bench.ref.add_beats(ref[:wide_beats])
+
+    def wide_rows_out(sim):
+        core = sim.core
+        return (core.state == tm.FRAME and core.config.width == reset_width and core.steps == wide_beats
+                and not core.wb and not core.dm)
+    resets.add_pulse("core", 40, wide_rows_out, "two output rows of a frame on the reset tables")
+
     def checks():
         core = bench.sim.core
-        require(bench, len(core.frames_aborted) == 2 and len(core.frames_done) == 1,
-                "two frames cut by core resets, the third completes")
+        require(bench, len(core.frames_aborted) == 4 and len(core.frames_done) == 1,
+                "four frames cut by core resets, the third completes")
         errors = [p for p in master.packets if p.response and p.response[1] >> 28 == tm.KIND_ERROR]
         require(bench, len(errors) == 4 and all(p.response[2] == 1 for p in errors),
                 "four accesses answered with code 1: %s" % ", ".join(p.note for p in errors))
         require(bench, response_of(bench, "MIN_REGION after second reset").response[2] == 64,
                 "the crossing write was not performed")
+        loaded, wide = core.frames_aborted[2:]
+        require(bench, loaded.committed and loaded.config.weights == weights,
+                "the frame after the commit runs on the new blend table")
+        reset_config = tm.FrameConfig(tm.reset_registers())
+        require(bench, not wide.committed and wide.config.width == reset_width
+                and wide.config.weights == reset_config.weights and wide.config.noise == reset_config.noise,
+                "the frame after the last reset runs on the reset tables")
+        require(bench, len(wide.outputs) == 2 * reset_pairs, "two rows of %d pairs put out" % reset_pairs)
+        changed = blend_changes(wide, loaded.config.weights)
+        require(bench, changed > 0, "the new blend table would change %d of %d pixels of those rows"
+                % (changed, 4 * reset_pairs))
     bench.checks = checks
     return bench
+
+
+def blend_changes(frame, weights):
+    changed = 0
+    for q, (values, counts) in enumerate(frame.outputs):
+        y, k = divmod(q, frame.config.pairs)
+        for lane in (0, 1):
+            if counts[lane] == 0:
+                continue
+            cur = frame.cur[y][2 * k + lane]
+            ref = frame.ref[y][2 * k + lane]
+            changed += ref + ((cur - ref) * weights[counts[lane]] + 128) // 256 != values[lane]
+    return changed
 
 
 RING_RESET_STATES = ("RX_HEAD", "RX_DATA", "DECIDE", "WAIT_ACK_LOW", "REQ before access", "REQ after access",

@@ -72,3 +72,13 @@ macros.
      - 0 (global route)
      - not run
      - macro lead 1.40 ns; leaf slew 692 ps
+   * - ``mutants_second``
+     - ``e614611``
+     - ``signoff --only mutants``, before and after the ``core_reset`` change
+     -
+     -
+     -
+     -
+     -
+     - mutants 27 of 30 and 17 of 20; six survivors, none catchable in
+       functional use
