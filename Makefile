@@ -192,3 +192,15 @@ four-state: $(SYNTH_ODB)
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# sign-off
+# Rebuilds the routed design and GDS where their inputs changed, then runs the
+# sign-off command and the project's own checks on them.
+.PHONY: signoff
+signoff: route
+	bash scripts/signoff.sh
+
+# IR-drop feed points from the power grid, committed as signoff/tnr.power.toml
+.PHONY: power-sources
+power-sources: $(RESULTS_DIR)/2_pdn.odb
+	POWER_SOURCES=$(CURDIR)/signoff/tnr.power.toml $(OPENROAD) flow/power_sources.tcl

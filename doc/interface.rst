@@ -133,7 +133,11 @@ Ports
      - 9
      - chain outputs, tied low in the RTL until chains are stitched
 
-In functional use ``scan_en`` and ``scan_mode`` are 0.
+In functional use ``scan_en`` and ``scan_mode`` are 0. During test they are
+static while the clocks run, and change only with ``clk_core`` stopped or at
+least four ``clk_core`` periods (38.08 ns) before the next active edge. The
+flow's own timing mode relies on this bound; the sign-off modes hold both
+pins constant.
 
 Pixel streams
 -------------

@@ -307,6 +307,23 @@ rows with their pins facing the logic bands, and signals use Metal1 to Metal5.
 The floorplan script gives the rows, bands, halos and blockages, and its
 derivation is kept beside it in the flow.
 
+Power grid
+----------
+
+Metal1 rails follow the rows and reach TopMetal1 through stacked vias.
+TopMetal1 straps run north to south and TopMetal2 straps east to west, both
+at a pitch of 75.6 um, and the TopMetal2 straps are the block's supply pins
+(``VDD`` and ``VSS``). Metal5 straps at a pitch of 25 um cross every macro's
+Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and ``VDDARRAY!`` joins
+``VDD``.
+
+The chip's grid meets the block at its west and east edges, so static IR drop
+is judged with each TopMetal2 strap fed only at its two ends, 2.5 um inside
+the die. This is the least favourable feed that integration can give. The
+limit is 3% of the supply on each rail. A strap carries the current of one
+75.6 um slice of the core, and with the supply entering at both ends its
+centre, 1.69 mm from either feed, has the largest drop.
+
 Clocking
 --------
 

@@ -67,13 +67,18 @@ foreach {row orientation names} $macro_rows {
     dict lappend leaves_by_row $row [list $name $x $y $pins]
   }
 }
+# Each row's branch first runs north or south in the macro-free channel along
+# the west edge and then east along the row's logic band, so that no wire
+# buffer lands on a macro.
+set channel_x [expr {[$core xMin] + [dbu 10]}]
 dict for {row leaves} $leaves_by_row {
   set xs {}
   set ys {}
   foreach leaf $leaves { lappend xs [lindex $leaf 1]; lappend ys [lindex $leaf 2] }
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  set row_net [add_buffer clkbuf_macro_row$row sg13g2_buf_16 $x $y $macro_trunk]
+  set entry_net [add_buffer clkbuf_macro_entry$row sg13g2_buf_16 $channel_x $y $macro_trunk]
+  set row_net [add_buffer clkbuf_macro_row$row sg13g2_buf_16 $x $y $entry_net]
   foreach leaf $leaves {
     lassign $leaf name x y pins
     set leaf_net [add_buffer clkbuf_macro_$name sg13g2_buf_8 $x $y $row_net]
@@ -140,8 +145,27 @@ puts "$split_count band 2 clock leaves split"
 
 # legalization of the tree
 # The tree is legalized before repair, so that repair cells do not push
-# clock buffers away from their sinks.
-detailed_placement
+# clock buffers away from their sinks. A buffer moved far from its sinks
+# shows as clock slew, so the largest move is reported.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match *_split [$inst getName]]} {
+    lappend tree_buffers [list $inst {*}[$inst getLocation]]
+  }
+}
+if {[catch detailed_placement message]} {
+  write_stage 4_cts_failed
+  error "legalization of the tree failed: $message"
+}
+set worst_move 0
+set worst_buffer ""
+foreach entry $tree_buffers {
+  lassign $entry inst x y
+  lassign [$inst getLocation] new_x new_y
+  set move [microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+  if {$move > $worst_move} { set worst_move $move; set worst_buffer [$inst getName] }
+}
+puts [format "largest clock buffer move in legalization %.1f um (%s), %d buffers" $worst_move $worst_buffer [llength $tree_buffers]]
 
 # timing repair with the tree
 set ::clock_tree_built 1

@@ -138,7 +138,9 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # channel blockages
 # Gaps narrower than this within a macro row are routing channels for the
-# streams. Cells are kept out of them and out of their mouths, one halo deep.
+# streams. Global placement keeps logic out of them and out of their mouths,
+# one halo deep. The blockages are soft so that clock and repair buffers on
+# wires that cross the macro rows can still be legalized there.
 set channel_limit 300.0
 set halo $::env(MACRO_HALO)
 foreach {row orientation names} $macro_rows {
@@ -153,7 +155,7 @@ foreach {row orientation names} $macro_rows {
   foreach edge [concat $edges [list [list [expr {$margin + $core_width}] 0]]] {
     set right [lindex $edge 0]
     if {$right - $left > 0 && $right - $left < $channel_limit} {
-      create_blockage -region [list $left [expr {$bottom - $halo}] $right [expr {$top + $halo}]]
+      create_blockage -soft -region [list $left [expr {$bottom - $halo}] $right [expr {$top + $halo}]]
     }
     set left [lindex $edge 1]
   }

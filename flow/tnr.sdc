@@ -90,8 +90,10 @@ set_input_delay {*}$core_clock -min 0.0 $scan_controls
 if {$mode eq "flow"} {
   # In the flow, scan_en and scan_mode are free but only change between shift
   # cycles, which run at 40 ns: give them four core periods instead of one.
-  set_multicycle_path 4 -setup -from $scan_controls
-  set_multicycle_path 3 -hold -from $scan_controls
+  # A max delay rather than a multicycle path, so that it also replaces the
+  # one-period bound between the clocks on the ring node's flops. Hold keeps
+  # the normal check.
+  set_max_delay [expr {4 * $core_period}] -from $scan_controls
 }
 
 # asynchronous resets

@@ -1,10 +1,14 @@
-include = "signoff/tnr.limits.toml"
+include = ["signoff/tnr.limits.toml", "signoff/tnr.power.toml"]
 design = "design.json"
 patience = 4
 
+# the final database; an earlier stage can be judged with -D final=3_place
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/tnr/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$final.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
@@ -40,7 +44,7 @@ reason = "asynchronous reset pins, released through two-flop synchronizers of th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regfile.u_ring_node.request*", "u_regfile.acknowledge*", "u_regfile.core_ready*"]
+from = ["u_regfile.u_ring_node.request*", "u_regfile.acknowledge*", "u_frame_control.core_ready"]
 reason = "four-phase request and acknowledge of the register crossing, and the core ready flag"
 
 [[crossing]]
