@@ -140,8 +140,25 @@ global-route: $(RESULTS_DIR)/5_1_grt.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/
 $(STAMP_DIR)/route: $(RESULTS_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
 
-$(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/route
+$(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route
 	$(call run_openroad,flow/route.tcl,5_route)
+
+# repair on the extracted layout, then fill
+ECO_INPUTS = $(RESULTS_DIR)/5_route.odb flow/common.tcl flow/eco.tcl $(SDC_FILE)
+
+$(STAMP_DIR)/eco: $(RESULTS_DIR)/5_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),$(ROUTE_SETTINGS))
+
+# The repair reads the sign-off command's extraction of the routed layout.
+export ECO_PARASITICS := $(RESULTS_DIR)/eco_parasitics
+
+$(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/eco
+	@mkdir -p $(LOG_DIR)
+	-signoff run signoff/tnr.toml -j $(NUM_CORES) -D final=5_route --only parasitics \
+	  --out $(ECO_PARASITICS) > $(LOG_DIR)/6_eco_parasitics.log 2>&1
+	test -s $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	test -s $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	$(call run_openroad,flow/eco.tcl,6_eco)
 
 $(STAMP_DIR)/report_6_final: $(RESULTS_DIR)/6_final.odb FORCE
 	$(call stamp,$(RESULTS_DIR)/6_final.odb $(STAGE_REPORT_INPUTS),MODES)
@@ -159,11 +176,17 @@ $(KLAYOUT_LYT): $(PLATFORM_DIR)/sg13g2.lyt
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
 	  --reference-dir $(RESULTS_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
 
+# def2stream exits with its count of errors. The SRAM LEFs also hold the
+# bit-cell kit's cells, which have no GDS and are never placed, so only
+# those errors are let through.
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(KLAYOUT_LYT)
-	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/6_final.def \
+	-klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/6_final.def \
 	  -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(KLAYOUT_LYT) -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1
+	! grep ERROR $(LOG_DIR)/6_gds.log | grep -v "LEF Cell 'RM_IHPSG13_[12]P_BITKIT_[A-Za-z0-9_]*' has no matching GDS"
+	grep -q "No orphan cells" $(LOG_DIR)/6_gds.log
+	test -s $@
 
 .PHONY: route
 route: $(RESULTS_DIR)/6_final.gds $(foreach mode,$(MODES),$(REPORTS_DIR)/6_final_$(mode).txt)

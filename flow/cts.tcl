@@ -24,6 +24,9 @@ puts "[llength $macro_pins] macro clock pins taken off clk_core"
 # room for an ECO sink. Small gated nets get H-tree leaves of up to eight
 # all the same; band 2 splits them below.
 # The tree gets no non-default rule: repair_timing can stop on ODB-0445 with one.
+# Buffers are characterized for 200 ps of slew at the slow corner, which
+# keeps clock pins near 150 ps at the typical one.
+configure_cts_characterization -max_slew 0.2
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_16 \
@@ -85,7 +88,7 @@ dict for {row leaves} $leaves_by_row {
     foreach iterm $pins { $iterm connect $leaf_net }
   }
 }
-repair_clock_nets
+repair_clock_nets -max_wire_length 500
 
 # band 2 leaves
 # A band 2 leaf over six is split by a copy of its buffer on the same parent,
@@ -143,16 +146,81 @@ foreach leaf [band2_leaves] {
 }
 puts "$split_count band 2 clock leaves split"
 
+# clock buffers off the macros
+# The tree builder and repair_clock_nets put buffers on the straight line
+# between their loads, some of them over a macro. The legalizer would take
+# such a buffer to any free site within 100 rows, so it is first moved to the
+# side of the macro's halo, free of other macros, that lies nearest the
+# centre of its loads.
+set halo [dbu $::env(MACRO_HALO)]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc keepout_at {x y keepouts} {
+  foreach keepout $keepouts {
+    lassign $keepout left bottom right top
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} { return $keepout }
+  }
+  return ""
+}
+set tree_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend tree_buffers [$iterm getInst]
+    }
+  }
+}
+set moved_off 0
+foreach inst $tree_buffers {
+  lassign [$inst getLocation] x y
+  set keepout [keepout_at $x $y $keepouts]
+  if {$keepout eq ""} continue
+  lassign $keepout left bottom right top
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set load_x 0
+  set load_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set load_x [expr {$load_x + $pin_x}]
+    set load_y [expr {$load_y + $pin_y}]
+    incr loads
+  }
+  if {$loads} {
+    set load_x [expr {$load_x / $loads}]
+    set load_y [expr {$load_y / $loads}]
+  } else {
+    lassign [list $x $y] load_x load_y
+  }
+  set best ""
+  foreach {new_x new_y} [list [expr {$left - $width}] $load_y $right $load_y $load_x [expr {$bottom - $height}] $load_x $top] {
+    set new_x [expr {min(max($new_x, $left - $width), $right)}]
+    set new_y [expr {min(max($new_y, $bottom - $height), $top)}]
+    if {$new_x < [$core xMin] || $new_x + $width > [$core xMax]} continue
+    if {$new_y < [$core yMin] || $new_y + $height > [$core yMax]} continue
+    if {[keepout_at $new_x $new_y $keepouts] ne ""} continue
+    set distance [expr {abs($new_x - $load_x) + abs($new_y - $load_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $new_x $new_y] }
+  }
+  if {$best eq ""} continue
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  incr moved_off
+}
+puts "$moved_off clock buffers moved off macros"
+
 # legalization of the tree
 # The tree is legalized before repair, so that repair cells do not push
 # clock buffers away from their sinks. A buffer moved far from its sinks
 # shows as clock slew, so the largest move is reported.
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match *_split [$inst getName]]} {
-    lappend tree_buffers [list $inst {*}[$inst getLocation]]
-  }
-}
+set tree_buffers [lmap inst $tree_buffers { list $inst {*}[$inst getLocation] }]
 if {[catch detailed_placement message]} {
   write_stage 4_cts_failed
   error "legalization of the tree failed: $message"

@@ -39,6 +39,11 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+
+# antennas on global routes
+# Diodes go in before detailed routing, so that the router connects them in
+# its first pass. The margin leaves room for the detours that the router adds.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 estimate_parasitics -global_routing

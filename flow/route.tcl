@@ -4,18 +4,18 @@ load_design $::env(RESULTS_DIR)/5_1_grt.odb
 
 # entry condition
 # Detailed routing takes most of the run and cannot mend timing: stop while
-# setup is still more than 0.1 ns short on global routes.
+# setup is still more than 0.5 ns short on global routes. Global-route
+# estimates read a few tenths of a nanosecond worse than the extracted
+# layout on this kit, so a smaller miss is left to the ECO stage.
 estimate_parasitics -global_routing
 set setup_slack [worst_slack -max]
-if {$setup_slack < -0.1} {
+if {$setup_slack < -0.5} {
   error [format "setup slack %.3f ns on global routes; repair before detailed routing" $setup_slack]
 }
 
 # detailed route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 write_stage 5_2_route
 
 # antennas
@@ -24,14 +24,6 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas -report_file $::env(REPORTS_DIR)/5_antennas_$round.txt] == 0} break
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   detailed_placement
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }
 write_stage 5_route
-
-# fill cells, no decap
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-write_stage 6_final
-write_def $::env(RESULTS_DIR)/6_final.def

@@ -9,7 +9,7 @@ final = "6_final"
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/tnr/base/1_2_yosys.v"
 odb = "build/flow/$final.odb"
-gds = "build/flow/6_final.gds"
+gds = "build/flow/$final.gds"
 
 [[mode]]
 name = "func"
@@ -44,10 +44,10 @@ reason = "asynchronous reset pins, released through two-flop synchronizers of th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regfile.u_ring_node.request*", "u_regfile.acknowledge*", "u_frame_control.core_ready"]
+from = ["u_regfile.u_ring_node.request", "u_regfile.acknowledge", "u_frame_control.core_ready"]
 reason = "four-phase request and acknowledge of the register crossing, and the core ready flag"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.u_ring_node.hold_*", "u_regfile.result_*"]
+from = ["u_regfile.u_ring_node.hold_*", "u_regfile.u_ring_node.request_data*", "u_regfile.result_*"]
 reason = "address, data and result held stable while the synchronized request or acknowledge is high"
