@@ -9,56 +9,64 @@ pass, and resets the blend history in moving pixels and in blocks of last
 frame's ghost regions. It takes two 12-bit pixels a cycle at 105 MHz and is
 one flat block, `tnr`, in IHP SG13G2 with fourteen SRAM macros.
 
-![placed layout](runs/layout_place.png)
+![routed layout](runs/layout_route.png)
 
-The picture is the placed design of the run in `runs/place_first.rst`.
+The picture is the routed design of `runs/signoff_first.rst` (Metal2 to
+Metal4 only; the supply straps above are left out).
 
 Targets and results
 -------------------
 
-Figures come from the commits that the run records name (`b9eceba` for the
-placed design and the bench, `27adea2` for the mutant draw). Figures that rest on the kit's SRAM timing views are estimates
-until the design is routed and extracted.
+Layout and timing figures come from the first full sign-off run on commit
+`7df70bd` (`make signoff`, `runs/signoff_first.rst`). Figures that rest on
+the kit's SRAM views (abstract LEF, black boxes in LVS) are estimates for the
+macros' insides. The design is not signed off.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Line rate | 2 pixels per cycle | 2.00 (lowest line of the workload run) | `signoff --only bench` |
-| Bench against model | cycle for cycle, every run | 11 of 11 runs pass | `signoff --only bench` |
-| Coverage | 90% lines and branches | 99.4% lines, 97.7% branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (7 survivors listed) | `signoff --only mutants` |
-| Logic cells | about 31,000 (`NOISE_SEGMENTS` 8 to 24) | 30,854 at 8 segments | `runs/synth_first.rst` |
-| Core clock | 9.52 ns, slow corner, 5% OCV | +0.32 ns setup slack after placement, ideal clocks (estimate) | `runs/place_first.rst` |
-| Utilization | 53% | 53.75% after placement | `runs/place_first.rst` |
-| Aspect ratio | 1.4:1, long edge south | 1.400, die 3,376 x 2,412 um | `runs/place_first.rst` |
-| Macro input hold | met after the clock tree | -0.60 ns slow, -0.24 ns fast with ideal clocks | `runs/place_first.rst` |
-| Clock tree | slew 150 ps, macro lead 1.1 ns | first attempt: lead 1.40 ns, slew 692 ps, setup -0.068 ns, hold -0.030 ns fast (not converged) | `runs/cts_first.rst` |
-| Routing, DRC, LVS, IR drop | clean, 3% per rail | not run yet | open |
+| Line rate | 2 pixels per cycle | 2.00 (lowest line of the workload run) | `signoff` bench |
+| Bench against model | cycle for cycle, every run | 11 of 11 runs pass, on RTL and on both netlists (gatesim) | `signoff` bench, gatesim |
+| Coverage | 90% lines and branches | pass | `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (6 survivors argued in `runs/mutants_second.rst`) | `signoff` mutants |
+| Logic cells | about 31,000 | 30,833 synthesized | `signoff` size |
+| Equivalence, crossings, structure | proved, listed, clean | pass | `signoff` equiv, rtl, crossings, structure |
+| Core clock, setup | 9.52 ns, slow corner, 5% OCV | func -0.891 ns (21 endpoints), shift -0.684 ns (16 endpoints) | `signoff` slack |
+| Hold | met at every corner | met in both modes at slow, typical and fast | `signoff` slack |
+| Clock-pin slew | 150 ps at typical | 453 ps on 25 of 7,586 pins | `signoff` clocks |
+| Macro clock lead | 1.1 ns at slow | 1.44 ns | `build/flow/reports/6_final_func.txt` |
+| Electrical | Liberty and SDC limits | 147 slew and 3 SRAM output capacitance misses at slow | `signoff` electrical |
+| Utilization | 53% | see `runs/signoff_first.rst` | `scripts/check_floorplan.py` |
+| Aspect ratio | 1.4:1, long edge south | 1.400, die 3,376.4 x 2,411.6 um | `signoff` placement |
+| Routing, antennas | clean | no violation | `signoff` routing, antenna |
+| Static IR drop | 3% per rail | 0.27% VDD, 0.30% VSS at 51.3 mW | `signoff` ir, power |
+| DRC, LVS | clean | see `runs/signoff_first.rst` | `signoff` drc, lvs |
 
 Closed and open
 ---------------
 
-Closed in this landing: the specification (`doc/plan.rst`, `doc/interface.rst`),
-the review table (`doc/design_review.rst`), the Python model with eleven
-generated cases, the full RTL, the self-checking bench, constraints for both
-modes, and the flow through placement on the designed floorplan.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
+table (`doc/design_review.rst`), the Python model with eleven generated cases,
+the full RTL, the self-checking bench, constraints for both modes, and the
+flow from RTL to GDS: synthesis, floorplan and grid, scan stitching,
+placement, clock tree with an early macro branch, global and detailed
+routing with antenna repair, an ECO repair round on the sign-off command's
+extraction, fill and GDS. `make signoff` runs the sign-off command and the
+project's own checks on the result.
 
-The four-state Icarus check (`scripts/four_state.sh`) passes on the
-synthesized netlist: every control output is 0 or 1 after reset and after
-`INIT`. It fails, as it should, on a copy of the netlist with `ring_in_ready`
-cut from its driver.
+The project's own checks: the four-state Icarus check (`scripts/four_state.sh`)
+finds every control output at 0 or 1 after reset and after `INIT`, and fails
+on a netlist with `ring_in_ready` cut from its driver. The scan flush
+(`scripts/scan_flush.sh`) shifts a pseudo-random stream through all nine
+chains and compares every scan output (2,629 bits), and fails when one
+flop's scan input is tied low. `scripts/check_floorplan.py` holds the
+database to utilization, aspect ratio, pin sides and order, macro rows and
+orientation, halos, routing layers and chains. Their results on the routed
+design are in `runs/signoff_first.rst`.
 
-The scan flush (`scripts/scan_flush.sh`) shifts a pseudo-random stream
-through all nine chains of the placed netlist in Icarus, with both clocks at
-40 ns, and compares every scan output: 2,629 bits, no error. With one flop's
-scan input tied low in a copy of the netlist, it fails on that chain (101 bits
-wrong).
-
-Open: a converged clock tree (the first attempt is in `runs/cts_first.rst`),
-routing and GDS (global route reached zero overflow but its hold repair was
-stopped; `make route` has not run), a full sign-off run; the four-state check
-and the scan flush on the final netlist; better tests for the survivors of
-the mutant draw (`runs/mutants_first.rst`); the items in `signoff/pending`.
-The design is not signed off.
+Open: the setup, clock-slew and electrical misses above, each listed in
+`signoff/pending` with its figure; the spare gates in band 2 and the
+ghost-mask bit carried past the labeler for the ECO; RTL freeze and the
+outline fixed from the measured growth. The design is not signed off.
 
 Tools
 -----
@@ -73,8 +81,11 @@ Use
 
 | Command | What it does |
 |---|---|
+| `make signoff` | rebuilds the design to GDS where inputs changed, then runs `signoff run signoff/tnr.toml`, the scan flush and four-state check on the routed netlist, and the floorplan check on the routed database |
 | `make ci` | the test command: `signoff --only lock,design,bench,mutants`, the flow through placement with its constraint and floorplan checks, the four-state check, the scan flush and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/flow` |
+| `make cts`, `make global-route`, `make route` | clock tree; global route; detailed route, ECO repair, fill and GDS |
+| `make power-sources` | regenerates `signoff/tnr.power.toml`, the IR-drop feed points at the ends of the TopMetal2 straps |
 | `scripts/sim.sh CASE...` | the top-level bench in Verilator outside sign-off |
 | `make four-state` | the four-state Icarus check of the synthesized netlist |
 | `make scan-flush` | the scan flush through every chain of the placed netlist |
