@@ -73,7 +73,7 @@ floorplan: $(RESULTS_DIR)/2_pdn.odb
 # placement
 PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_RING
 GLOBAL_PLACE_INPUTS = $(RESULTS_DIR)/2_pdn.odb flow/common.tcl flow/global_place.tcl flow/scan.tcl $(SDC_FILE)
-PLACE_INPUTS = $(RESULTS_DIR)/3_1_global_place.odb flow/common.tcl flow/macros.tcl flow/place.tcl $(SDC_FILE)
+PLACE_INPUTS = $(RESULTS_DIR)/3_1_global_place.odb flow/common.tcl flow/macros.tcl flow/place.tcl flow/spares.tcl $(SDC_FILE)
 REPORT_INPUTS = $(RESULTS_DIR)/3_place.odb flow/common.tcl flow/report.tcl $(SDC_FILE)
 MODES := func shift
 
@@ -143,22 +143,22 @@ $(STAMP_DIR)/route: $(RESULTS_DIR)/5_1_grt.odb FORCE
 $(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route
 	$(call run_openroad,flow/route.tcl,5_route)
 
-# repair on the extracted layout, then fill
-ECO_INPUTS = $(RESULTS_DIR)/5_route.odb flow/common.tcl flow/eco.tcl $(SDC_FILE)
+# repair on the extracted layout in two rounds, then fill
+# Each round reads the sign-off command's extraction of its input.
+define eco_round
+$(STAMP_DIR)/eco_$(2): $(RESULTS_DIR)/$(1).odb FORCE
+	$$(call stamp,$(RESULTS_DIR)/$(1).odb flow/common.tcl flow/eco.tcl $(SDC_FILE),ROUTE_SETTINGS)
 
-$(STAMP_DIR)/eco: $(RESULTS_DIR)/5_route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),$(ROUTE_SETTINGS))
-
-# The repair reads the sign-off command's extraction of the routed layout.
-export ECO_PARASITICS := $(RESULTS_DIR)/eco_parasitics
-
-$(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/eco
+$(RESULTS_DIR)/$(2).odb: $(STAMP_DIR)/eco_$(2)
 	@mkdir -p $(LOG_DIR)
-	-signoff run signoff/tnr.toml -j $(NUM_CORES) -D final=5_route --only parasitics \
-	  --out $(ECO_PARASITICS) > $(LOG_DIR)/6_eco_parasitics.log 2>&1
-	test -s $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
-	test -s $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
-	$(call run_openroad,flow/eco.tcl,6_eco)
+	-signoff run signoff/tnr.toml -j $(NUM_CORES) -D final=$(1) --only parasitics \
+	  --out $(RESULTS_DIR)/parasitics_$(1) > $(LOG_DIR)/$(2)_parasitics.log 2>&1
+	test -s $(RESULTS_DIR)/parasitics_$(1)/parasitics/slow_1p08V_125C.spef
+	test -s $(RESULTS_DIR)/parasitics_$(1)/parasitics/fast_1p32V_m40C.spef
+	$$(call run_openroad,flow/eco.tcl,$(2),ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_PARASITICS=$(RESULTS_DIR)/parasitics_$(1))
+endef
+$(eval $(call eco_round,5_route,6_1_eco))
+$(eval $(call eco_round,6_1_eco,6_final))
 
 $(STAMP_DIR)/report_6_final: $(RESULTS_DIR)/6_final.odb FORCE
 	$(call stamp,$(RESULTS_DIR)/6_final.odb $(STAGE_REPORT_INPUTS),MODES)

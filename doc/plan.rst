@@ -307,6 +307,12 @@ rows with their pins facing the logic bands, and signals use Metal1 to Metal5.
 The floorplan script gives the rows, bands, halos and blockages, and its
 derivation is kept beside it in the flow.
 
+Band 2 holds 192 spare gates for the label-loop ECO, in 24 groups of eight
+(NAND2, NOR2, inverter, AOI21, OAI21, MUX2, XOR2, AND2) spaced 40 um apart
+in two lines centred on the labeler. Each group's inputs are held low by its
+own tie cell, and the gates are marked dont_touch so that repair keeps them.
+They are placed after global placement, before legalization.
+
 Power grid
 ----------
 

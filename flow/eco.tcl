@@ -1,10 +1,10 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_design $::env(RESULTS_DIR)/5_route.odb
+load_design $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 set block [ord::get_db_block]
 
 # extracted parasitics
-# The sign-off command's own extraction of 5_route.odb, one file a corner, so
+# The sign-off command's own extraction of the input, one file a corner, so
 # that the repair sees the slack that sign-off will. Extracting in this
 # session would leave wires that the router can't read again.
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
@@ -22,8 +22,11 @@ foreach inst [$block getInsts] {
 
 # repair on the routed layout
 # Electrical misses first, then setup, then hold without giving up setup.
+# Rerouted nets come out longer than their estimates, so new buffers are no
+# weaker than buf_2 and the electrical limits keep a margin.
+set_dont_use sg13g2_buf_1
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.02
 detailed_placement
@@ -57,14 +60,16 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 # antennas of the rerouted nets
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_$round.txt] == 0} break
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   detailed_placement
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 }
 
-# fill cells, no decap
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+# fill cells, no decap, after the last round
+if {$::env(ECO_OUTPUT) eq "6_final"} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+}
 check_placement -verbose
-write_stage 6_final
-write_def $::env(RESULTS_DIR)/6_final.def
+write_stage $::env(ECO_OUTPUT)
+write_def $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).def

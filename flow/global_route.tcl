@@ -33,7 +33,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 2 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05

@@ -9,6 +9,9 @@ buffer_ports -inputs -outputs
 # electrical repair
 repair_design
 
+# spare gates
+source $::env(FLOW_DIR)/spares.tcl
+
 # legalization
 detailed_placement
 optimize_mirroring

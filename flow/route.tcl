@@ -22,7 +22,7 @@ write_stage 5_2_route
 # Each repair round reruns the router on the nets it touched.
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas -report_file $::env(REPORTS_DIR)/5_antennas_$round.txt] == 0} break
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   detailed_placement
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }

@@ -64,7 +64,7 @@ macros.
      - not run
      - 792,118 um2 of cells, 53.75%
    * - ``cts_first``
-     - this landing
+     - ``e614611``
      - clock tree; global route stopped in hold repair
      - -0.068 (func)
      - -0.068
@@ -82,3 +82,21 @@ macros.
      -
      - mutants 27 of 30 and 17 of 20; six survivors, none catchable in
        functional use
+   * - ``cts_second`` (tree C)
+     - ``7df70bd``
+     - clock tree
+     - +0.148 (func)
+     - 0
+     - +0.092 slow, +0.042 fast
+     - 0 (global route of tree A)
+     - not run
+     - clock-pin slew 153 ps; macro lead 1.162 ns
+   * - ``signoff_first``
+     - ``7df70bd``
+     - GDS, full ``signoff run`` (OPEN)
+     - -0.891 (func), -0.684 (shift)
+     - -9.26 (func), -7.02 (shift)
+     - met at every corner
+     - 0
+     - 0
+     - 0.921 mm2 of cells, 55.34%; IR drop 0.30%; clock-pin slew 453 ps

@@ -4,8 +4,17 @@ First full sign-off run
 ``make signoff`` on commit ``7df70bd`` built the design from RTL to GDS with
 tree C of ``runs/cts_second.rst`` and ran ``signoff run signoff/tnr.toml``
 (every check, modes ``func`` and ``shift``, slow, typical and fast corners)
-followed by the project's own checks (``scripts/signoff.sh``). The verdict
-is SIGNOFF OPEN: every check that fails has a row in ``signoff/pending``.
+followed by the project's own checks (``scripts/signoff.sh``). The run
+printed SIGNOFF FAIL: 15 checks passed, and eleven more (placement, macros,
+grid, routing, antenna, power, ir, drc, lvs, corners, parasitics) passed
+every item but one, which said that ``signoff/pending`` still held a row for
+a check that no longer fails. Those rows are now removed. The checks that
+fail on their own figures are slack, clocks, electrical and record, and each
+has a row in ``signoff/pending``.
+
+Figures printed by the run: 32,654 synthesized cells, die 8.143 mm2, core
+8.011 mm2, cell area 0.921 mm2, signal wire length 4.018 m, power 51.27 mW at
+9.52 ns, worst setup -0.891 ns, worst hold +0.038 ns.
 
 Flow
 ----
@@ -31,8 +40,8 @@ Sign-off
 
    * - Check
      - Result
-   * - lock, design, size, bench, coverage, mutants, gatesim
-     - pass (30,833 synthesized cells; 11 bench runs on RTL, on the
+   * - lock, design, size, bench, coverage, mutants, gatesim, goals
+     - pass (11 bench runs on RTL, on the
        synthesized and on the routed netlist)
    * - equiv, rtl, structure, crossings
      - pass
@@ -46,7 +55,7 @@ Sign-off
    * - lvs
      - pass (SRAMs as black boxes)
    * - drc
-     - DRC_RESULT
+     - pass, no violation in any rule set of the kit's deck (6,172 s); the command notes that density was not checked
    * - slack
      - setup func slow -0.891 ns on 21 endpoints (TNS -9.26 ns), shift slow
        -0.684 ns on 16 endpoints (TNS -7.02 ns); hold met in every mode and
@@ -90,4 +99,20 @@ margin at global route and in the ECO.
 Own checks
 ----------
 
-OWN_CHECKS
+The project's checks ran on the routed database and its netlist, outside
+``scripts/signoff.sh`` so as not to wait for the DRC deck:
+
+* four-state Icarus check of the routed netlist: pass (``FOUR_STATE PASS
+  control outputs known``).
+* floorplan check (``scripts/check_floorplan.py``): aspect 1.400, 14 macros,
+  pins, rows, halos, layers and all nine chains as planned (934 or 935 flops
+  on each ``clk_core`` chain, 112 on ``clk_ring``); utilization 55.34%
+  against 53 +- 2, a miss. Its first run also reported every ``clk_core``
+  chain broken, because it traced chains only through buffers; the hold
+  repair had put delay cells (``sg13g2_dlygate4sd3_1``) on scan paths. The
+  check now passes through them.
+* scan flush: fails, 824 of 2,629 bits wrong, from the first bit that leaves
+  each ``clk_core`` chain. The cause is not yet found. Sign-off finds hold met
+  in shift mode, the chains trace intact, and the same script passed on the
+  placed netlist, so a race in the Icarus cell models across the clock tree
+  is suspected; an SDF-annotated run would settle it.

@@ -102,7 +102,8 @@ def clock_source(net, memo):
 
 
 def is_buffer(inst):
-    return re.match(r"sg13g2_buf_\d+$", inst.getMaster().getName()) is not None
+    """Repair buffers and the hold repair's delay cells, which pass the chain on unchanged."""
+    return re.match(r"sg13g2_(buf_\d+|dlygate4sd[123]_1)$", inst.getMaster().getName()) is not None
 
 
 def origin(net):

@@ -28,18 +28,18 @@ macros' insides. The design is not signed off.
 | Bench against model | cycle for cycle, every run | 11 of 11 runs pass, on RTL and on both netlists (gatesim) | `signoff` bench, gatesim |
 | Coverage | 90% lines and branches | pass | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (6 survivors argued in `runs/mutants_second.rst`) | `signoff` mutants |
-| Logic cells | about 31,000 | 30,833 synthesized | `signoff` size |
+| Logic cells | about 31,000 | 32,654 synthesized (30,833 counted against the plan by `size`) | `signoff` size |
 | Equivalence, crossings, structure | proved, listed, clean | pass | `signoff` equiv, rtl, crossings, structure |
 | Core clock, setup | 9.52 ns, slow corner, 5% OCV | func -0.891 ns (21 endpoints), shift -0.684 ns (16 endpoints) | `signoff` slack |
 | Hold | met at every corner | met in both modes at slow, typical and fast | `signoff` slack |
 | Clock-pin slew | 150 ps at typical | 453 ps on 25 of 7,586 pins | `signoff` clocks |
 | Macro clock lead | 1.1 ns at slow | 1.44 ns | `build/flow/reports/6_final_func.txt` |
 | Electrical | Liberty and SDC limits | 147 slew and 3 SRAM output capacitance misses at slow | `signoff` electrical |
-| Utilization | 53% | see `runs/signoff_first.rst` | `scripts/check_floorplan.py` |
+| Utilization | 53% | 53.77% placed, 55.34% routed (miss; outline refit at freeze) | `scripts/check_floorplan.py` |
 | Aspect ratio | 1.4:1, long edge south | 1.400, die 3,376.4 x 2,411.6 um | `signoff` placement |
 | Routing, antennas | clean | no violation | `signoff` routing, antenna |
 | Static IR drop | 3% per rail | 0.27% VDD, 0.30% VSS at 51.3 mW | `signoff` ir, power |
-| DRC, LVS | clean | see `runs/signoff_first.rst` | `signoff` drc, lvs |
+| DRC, LVS | clean, no waiver | DRC no violation; LVS match (SRAMs as black boxes) | `signoff` drc, lvs |
 
 Closed and open
 ---------------
@@ -60,13 +60,23 @@ on a netlist with `ring_in_ready` cut from its driver. The scan flush
 chains and compares every scan output (2,629 bits), and fails when one
 flop's scan input is tied low. `scripts/check_floorplan.py` holds the
 database to utilization, aspect ratio, pin sides and order, macro rows and
-orientation, halos, routing layers and chains. Their results on the routed
-design are in `runs/signoff_first.rst`.
+orientation, halos, routing layers and chains. On the routed design the four-state
+check passes and the floorplan check traces all nine chains intact but finds
+utilization at 55.34%. The scan flush fails on the routed netlist (824 of
+2,629 bits wrong) while it passed on the placed one; the cause is not yet
+found (`runs/signoff_first.rst`).
 
-Open: the setup, clock-slew and electrical misses above, each listed in
-`signoff/pending` with its figure; the spare gates in band 2 and the
-ghost-mask bit carried past the labeler for the ECO; RTL freeze and the
+Open: the setup, clock-slew and electrical misses above, the scan flush on the routed netlist, utilization, each listed in
+`signoff/pending` with its figure; the ghost-mask bit carried past the labeler for the ECO; RTL freeze and the
 outline fixed from the measured growth. The design is not signed off.
+
+Since the run of `7df70bd`, the flow places 192 spare gates in band 2 for
+the ECO, repairs with a 20% slew and capacitance margin at global route, and
+runs the ECO repair in two rounds, each on a fresh extraction, with no new
+buffer weaker than `sg13g2_buf_2`. These changes have been run through
+placement, where the floorplan check, the early sign-off run and the
+structure, equivalence and crossing checks pass; no routed run of them has
+been signed off yet.
 
 Tools
 -----
