@@ -99,8 +99,10 @@ margin at global route and in the ECO.
 Own checks
 ----------
 
-The project's checks ran on the routed database and its netlist, outside
-``scripts/signoff.sh`` so as not to wait for the DRC deck:
+The project's checks ran on the routed database and its netlist, first on
+their own while the DRC deck ran, then in ``scripts/signoff.sh`` after it,
+with the same results (``signoff: 2 passed, 3 failed``: the sign-off run,
+the scan flush and the floorplan check failed):
 
 * four-state Icarus check of the routed netlist: pass (``FOUR_STATE PASS
   control outputs known``).
