@@ -113,8 +113,10 @@ the scan flush and the floorplan check failed):
   chain broken, because it traced chains only through buffers; the hold
   repair had put delay cells (``sg13g2_dlygate4sd3_1``) on scan paths. The
   check now passes through them.
-* scan flush: fails, 824 of 2,629 bits wrong, from the first bit that leaves
-  each ``clk_core`` chain. The cause is not yet found. Sign-off finds hold met
-  in shift mode, the chains trace intact, and the same script passed on the
-  placed netlist, so a race in the Icarus cell models across the clock tree
-  is suspected; an SDF-annotated run would settle it.
+* scan flush: failed in that run, 824 of 2,629 bits wrong from the first
+  bit that left each ``clk_core`` chain, though it had passed on the placed
+  netlist. The kit's cell models give every path, clock to Q included, a
+  zero delay, so behind a clock tree a flop clocked a delta cycle later took
+  its neighbour's new value. ``scripts/scan_flush.sh`` now simulates with a
+  copy of the models that gives clock to Q 0.3 ns, and passes on the same
+  routed database (``SCAN PASS 2629 bits checked over 9 chains``).

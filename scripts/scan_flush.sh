@@ -29,9 +29,14 @@ for number, body in bodies:
 PY
 )
 
-# specify delays give each flop a clock-to-output time, so flops behind clock gates sample the old chain value
+# The kit's models give every path a zero delay, so behind a clock tree a flop
+# clocked a delta later samples its neighbour's new value. A copy of the
+# models with 0.3 ns from clock to Q keeps each flop sampling the old value.
+sed 's/(posedge CLK => (Q\(_N\)\{0,1\} : D)) = (0.0,0.0);/(posedge CLK => (Q\1 : D)) = (0.3,0.3);/' \
+    "$cells/sg13g2_stdcell.v" > "$out/sg13g2_stdcell_delayed.v"
+grep -q "(0.3,0.3)" "$out/sg13g2_stdcell_delayed.v" || { echo "SCAN FAIL no clock-to-output delay set in the cell models"; exit 1; }
 iverilog -g2012 -gspecify -DFUNCTIONAL -o "$out/sim" tb/tnr_scan_tb.v "$out/netlist.v" \
-    "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+    "$out/sg13g2_stdcell_delayed.v" "$cells/sg13g2_udp.v" \
     "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/build.log" 2>&1 || { tail "$out/build.log"; exit 1; }

@@ -62,11 +62,13 @@ flop's scan input is tied low. `scripts/check_floorplan.py` holds the
 database to utilization, aspect ratio, pin sides and order, macro rows and
 orientation, halos, routing layers and chains. On the routed design the four-state
 check passes and the floorplan check traces all nine chains intact but finds
-utilization at 55.34%. The scan flush fails on the routed netlist (824 of
-2,629 bits wrong) while it passed on the placed one; the cause is not yet
-found (`runs/signoff_first.rst`).
+utilization at 55.34%. The scan flush first failed on the routed netlist
+(824 of 2,629 bits wrong): the kit's models have no clock-to-output delay,
+so flops behind the clock tree raced in simulation. With 0.3 ns given to
+clock to Q in a run-time copy of the models, it passes on the routed
+netlist (`runs/signoff_first.rst`).
 
-Open: the setup, clock-slew and electrical misses above, the scan flush on the routed netlist, utilization, each listed in
+Open: the setup, clock-slew and electrical misses above, utilization, each listed in
 `signoff/pending` with its figure; the ghost-mask bit carried past the labeler for the ECO; RTL freeze and the
 outline fixed from the measured growth. The design is not signed off.
 
