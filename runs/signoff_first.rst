@@ -119,4 +119,6 @@ the scan flush and the floorplan check failed):
   zero delay, so behind a clock tree a flop clocked a delta cycle later took
   its neighbour's new value. ``scripts/scan_flush.sh`` now simulates with a
   copy of the models that gives clock to Q 0.3 ns, and passes on the same
-  routed database (``SCAN PASS 2629 bits checked over 9 chains``).
+  routed database (``SCAN PASS 2629 bits checked over 9 chains``). With
+  one flop's scan input tied low in a copy of that netlist, the same
+  simulation fails on chain 0 (``SCAN FAIL 100 of 2629 bits wrong``).
