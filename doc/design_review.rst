@@ -80,8 +80,11 @@ plan. Bench runs are named by their case in ``tests/cases``.
      - The first floorplan's cell area, band split and row stack were wrong.
      - moderate
      - First core about 3,480 x 2,490 um with the corrected bands; the
-       outline is fixed at RTL freeze from the scan netlist's placed area.
-     - floorplan script's report of band densities and utilization
+       outline is fixed at RTL freeze from the scan netlist's placed area
+       plus the growth measured in the first routed pass (core 3,448.80 x
+       2,457.00 um).
+     - floorplan script's report of band densities and utilization;
+       ``scripts/check_floorplan.py`` on the routed database
    * - R9
      - The label loop's budget was 8.5 ns; it is 7.8 ns.
      - minor

@@ -307,11 +307,47 @@ rows with their pins facing the logic bands, and signals use Metal1 to Metal5.
 The floorplan script gives the rows, bands, halos and blockages, and its
 derivation is kept beside it in the flow.
 
+The RTL is frozen, and the outline with it. Later RTL changes need a reason
+from a report, a review or a failing test, and CI runs the coverage check
+from freeze on. The outline comes from the first routed pass that carried
+the spare gates (``signoff_second`` in the run records): its routed cells
+covered 0.9246 mm2 without fill, against 0.6882 mm2 in the scan netlist, so
+the tree, repair, hold buffers and spares add 34%. With the macros' 3.5135
+mm2 this sets the core area to 8.374 mm2 at 53% (``CORE_AREA``). The rows
+and bands are rounded up to the row grid, which gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Die
+     - 3,471.48
+     - 2,479.68
+     - 8.608
+   * - Core
+     - 3,448.80
+     - 2,457.00
+     - 8.474
+
+The scan netlist fills 50.17% of this core. The floorplan stops if a later
+netlist fills more than 53% before the tree and repair.
+
 Band 2 holds 192 spare gates for the label-loop ECO, in 24 groups of eight
 (NAND2, NOR2, inverter, AOI21, OAI21, MUX2, XOR2, AND2) spaced 40 um apart
 in two lines centred on the labeler. Each group's inputs are held low by its
 own tie cell, and the gates are marked dont_touch so that repair keeps them.
 They are placed after global placement, before legalization.
+
+The ECO needs the ghost-mask bit of the current block in the labeler's loop
+stage, and the base design already has it there. The resolve unit hands the
+bit to the labeler as ``loop_masked`` at the loop step of each pair, which is
+the step at which the labeler forms the pair's seed flag (``issue_seed``)
+from ``loop_high``, and the labeler registers it as ``pair_masked`` for the
+filter. The ECO therefore adds ``loop_masked`` to the seed term of every
+kept pixel, which takes a few gates and no alignment flops.
 
 Power grid
 ----------

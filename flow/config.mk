@@ -33,6 +33,10 @@ export NUM_CORES = 8
 
 # floorplan
 export CORE_UTILIZATION = 53
+# Frozen outline: 0.9246 mm2 of routed cells (fill aside) and 3.5135 mm2 of
+# macros at 53%. The routed cells are the scan netlist's 0.6882 mm2 plus 34%
+# for spares, the tree, repair and hold buffers.
+export CORE_AREA = 8374000
 export DIE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 10
 export MACRO_HALO = 20

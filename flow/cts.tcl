@@ -37,6 +37,12 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# Gated register-file branches cross macro row 2 through a channel. At 500 um
+# one buffer-to-sink span covered the whole crossing and reached 722 ps of
+# slew once routed, so the register tree is cut at 250 um. The macro branch
+# below keeps 500 um: at 250 its extra buffers cut the macro lead to 0.73 ns.
+repair_clock_nets -max_wire_length 250
+
 # macro branch
 # One buffer at the port feeds a buffer for each macro row, and each of those
 # a leaf beside every macro's clock pins; repair_clock_nets then cuts the long

@@ -27,19 +27,24 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# frozen core area
+# CORE_AREA holds the routed cell area plus the macros at the target
+# utilization. The scan netlist must leave room for the tree and repair.
+set core_area $::env(CORE_AREA)
+set netlist_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {$netlist_utilization > $::env(CORE_UTILIZATION)} {
+  error "scan netlist fills [format %.2f $netlist_utilization]% of the frozen core, over the $::env(CORE_UTILIZATION)% target"
+}
 
 # core size
 # The kit's macros are 685.49 x 385.37 um (2P 1024x32), 784.48 x 336.46 um
 # (1P 1024x64) and 416.64 x 191.34 um (1P 512x32), 3.51 mm2 for all fourteen.
-# The core holds cells and macros at the target utilization, and the die,
-# core plus margin, is held at the aspect ratio: with w = a (h + 2m) - 2m and
+# The die, core plus margin, is held at the aspect ratio: with w = a (h + 2m) - 2m and
 # w h = area, h solves a h^2 + 2 (a - 1) m h - area = 0. The macro rows keep
 # their heights (three of 385.37, one of 336.46, and a 20 um gap between rows
 # 2 and 3), and the four logic bands share the rest in the ratio 110:600:190:80
-# (south, band 1, band 2, north). For 1.08 mm2 of cells this gives about
-# 3480 x 2490 um, with channels of 147 um in rows 1 and 2.
+# (south, band 1, band 2, north).
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite CoreSite]
   if {$site ne "NULL"} break
@@ -166,7 +171,7 @@ source $::env(FLOW_DIR)/pins.tcl
 
 # figures
 set report [open $::env(REPORTS_DIR)/floorplan.txt w]
-puts $report [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
+puts $report [format "cell area %.0f um2, macro area %.0f um2, scan netlist utilization %.2f%%" $cell_area $macro_area $netlist_utilization]
 puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts $report [format "channel %.1f um" $channel]
 puts $report [format "bands: south %.2f, band 1 %.2f, band 2 %.2f, north %.2f um" \

@@ -10,6 +10,16 @@ set group_pitch 40.0
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# global_connect passes over dont_touch cells, so the supply pins are tied here
+proc connect_supply {inst} {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      $iterm connect $::supply($type)
+    }
+  }
+}
+
 # labeler centre within band 2
 set band_bottom [expr {[lindex [row_span 3] 1] + $::env(MACRO_HALO) + 5}]
 set band_top [expr {[lindex [row_span 4] 0] - $::env(MACRO_HALO) - 5}]
@@ -29,6 +39,8 @@ set lines [list [expr {$band_bottom + 0.3 * ($band_top - $band_bottom)}] \
                 [expr {$band_bottom + 0.7 * ($band_top - $band_bottom)}]]
 set per_line [expr {$spare_groups / 2}]
 set tie [$db findMaster sg13g2_tielo]
+set supply(POWER) [$block findNet VDD]
+set supply(GROUND) [$block findNet VSS]
 for {set group 0} {$group < $spare_groups} {incr group} {
   set y [lindex $lines [expr {$group % 2}]]
   set x [expr {$centre_x + ($group / 2 - ($per_line - 1) / 2.0) * $group_pitch}]
@@ -37,6 +49,7 @@ for {set group 0} {$group < $spare_groups} {incr group} {
   $tie_inst setPlacementStatus PLACED
   set low [odb::dbNet_create $block spare_low_$group]
   [$tie_inst findITerm L_LO] connect $low
+  connect_supply $tie_inst
   set offset 0.0
   foreach name $spare_masters {
     set master [$db findMaster $name]
@@ -44,6 +57,7 @@ for {set group 0} {$group < $spare_groups} {incr group} {
     set offset [expr {$offset + 4.0}]
     $inst setLocation [dbu [expr {$x + $offset}]] [dbu $y]
     $inst setPlacementStatus PLACED
+    connect_supply $inst
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
       [$inst findITerm [$mterm getName]] connect $low

@@ -24,8 +24,8 @@ run_check() {
     fi
 }
 
-# function checks on the sources
-run_check function signoff run signoff/tnr.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/signoff_function
+# function checks on the sources, with coverage from RTL freeze on
+run_check function signoff run signoff/tnr.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 
 # flow through placement, with its constraint and floorplan checks
 run_check flow make flow-ci NUM_CORES="$jobs"

@@ -32,8 +32,12 @@ final_netlist() {
     openroad -no_init -exit "$out/netlist.tcl"
 }
 
-# the sign-off command, every check
-run_check signoff signoff run signoff/tnr.toml -j "$jobs"
+# the sign-off command, every check; SIGNOFF_RECORD=1 renews runs/signoff.csv
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+run_check signoff signoff run signoff/tnr.toml -j "$jobs" "${record[@]}"
 
 # scan shift through every chain of the routed netlist
 run_check scan_flush bash scripts/scan_flush.sh "$database" build/flow/scan_chains.def
