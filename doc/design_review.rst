@@ -81,8 +81,8 @@ plan. Bench runs are named by their case in ``tests/cases``.
      - moderate
      - First core about 3,480 x 2,490 um with the corrected bands; the
        outline is fixed at RTL freeze from the scan netlist's placed area
-       plus the growth measured in the first routed pass (core 3,448.80 x
-       2,457.00 um).
+       plus the growth measured in the first routed pass (core 3,427.68 x
+       2,441.88 um).
      - floorplan script's report of band densities and utilization;
        ``scripts/check_floorplan.py`` on the routed database
    * - R9

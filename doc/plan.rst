@@ -314,7 +314,8 @@ the spare gates (``signoff_second`` in the run records): its routed cells
 covered 0.9246 mm2 without fill, against 0.6882 mm2 in the scan netlist, so
 the tree, repair, hold buffers and spares add 34%. With the macros' 3.5135
 mm2 this sets the core area to 8.374 mm2 at 53% (``CORE_AREA``). The rows
-and bands are rounded up to the row grid, which gives:
+and the lower bands are rounded up to the row grid, and the north band takes
+up the rounding, which gives:
 
 .. list-table::
    :header-rows: 1
@@ -324,16 +325,17 @@ and bands are rounded up to the row grid, which gives:
      - Height (um)
      - Area (mm2)
    * - Die
-     - 3,471.48
-     - 2,479.68
-     - 8.608
+     - 3,450.36
+     - 2,464.56
+     - 8.504
    * - Core
-     - 3,448.80
-     - 2,457.00
-     - 8.474
+     - 3,427.68
+     - 2,441.88
+     - 8.370
 
-The scan netlist fills 50.17% of this core. The floorplan stops if a later
-netlist fills more than 53% before the tree and repair.
+The scan netlist fills 50.2% of this core and the placed design 51.5%. The
+floorplan stops if a later netlist fills more than 53% before the tree and
+repair.
 
 Band 2 holds 192 spare gates for the label-loop ECO, in 24 groups of eight
 (NAND2, NOR2, inverter, AOI21, OAI21, MUX2, XOR2, AND2) spaced 40 um apart

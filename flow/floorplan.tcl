@@ -74,13 +74,18 @@ if {$band_share * 80 < $::env(MACRO_HALO) + 5 * $row_height} {
 set south_height [row_up [expr {110 * $band_share}]]
 set band1_height [row_up [expr {600 * $band_share}]]
 set band2_height [row_up [expr {190 * $band_share}]]
-set north_height [row_up [expr {80 * $band_share}]]
 
 set row_y(1) $south_height
 set row_y(2) [row_up [expr {$row_y(1) + [macro_height $sram_2p] + $band1_height}]]
 set row_y(3) [row_up [expr {$row_y(2) + [macro_height $sram_2p] + $power_gap}]]
 set row_y(4) [row_up [expr {$row_y(3) + [macro_height $sram_2p] + $band2_height}]]
-set core_height [row_up [expr {$row_y(4) + [macro_height $sram_1p] + $north_height}]]
+# The north band takes up the rounding of the rows above, so that the core
+# keeps its frozen area to within one row.
+set core_height [expr {round($height / $row_height) * $row_height}]
+set north_height [expr {$core_height - $row_y(4) - [macro_height $sram_1p]}]
+if {$north_height < $::env(MACRO_HALO) + 5 * $row_height} {
+  error "north band of [format %.2f $north_height] um is too low for its pins and rows"
+}
 set core_width [expr {round((($core_height + 2 * $margin) * $aspect - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -100,3 +100,31 @@ macros.
      - 0
      - 0
      - 0.921 mm2 of cells, 55.34%; IR drop 0.30%; clock-pin slew 453 ps
+   * - ``signoff_second``
+     - ``d60fbc6``
+     - GDS, full ``signoff run --record`` (FAIL: grid, ir)
+     - +0.165 (func and shift)
+     - 0
+     - -0.009 fast, one port path
+     - 0
+     - 0
+     - 0.926 mm2 of cells, 55.40%; clock-pin slew 722 ps; spare cells off
+       the supply nets
+   * - ``signoff_third``
+     - ``46536ad``
+     - GDS on the frozen outline, full ``signoff run --record`` (OPEN)
+     - -0.178 (func), +0.093 (shift)
+     - -0.547 (func)
+     - +0.004 fast
+     - 0
+     - 0
+     - 52.41% routed; clock-pin slew 223 ps; port skew 1.092 ns
+   * - ``place_frozen``
+     - this commit
+     - placement on the frozen core (CI's ``make flow-ci``)
+     -
+     -
+     -
+     - not routed
+     - not run
+     - 51.47% placed; floorplan check passes

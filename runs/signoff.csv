@@ -1,15 +1,15 @@
 name,figure,value
 tnr,bench_line_pixels_per_cycle,2
-tnr,cell_area_um2,926079
-tnr,core_area_um2,8.01085e+06
-tnr,die_area_um2,8.14276e+06
-tnr,excepted_endpoints,18804
+tnr,cell_area_um2,928668
+tnr,core_area_um2,8.47252e+06
+tnr,die_area_um2,8.60816e+06
+tnr,excepted_endpoints,18810
 tnr,exceptions,8
-tnr,hold_slack_ns,-0.008726
+tnr,hold_slack_ns,0.003679
 tnr,max_delays_ns,9.52
 tnr,period_ns,9.52
-tnr,power_mw,51.3297
-tnr,setup_slack_ns,0.165372
+tnr,power_mw,52.0025
+tnr,setup_slack_ns,-0.177787
 tnr,synth_cells,32654
-tnr,timed_endpoints,41970
-tnr,wire_length_um,4.02072e+06
+tnr,timed_endpoints,41973
+tnr,wire_length_um,3.89381e+06

@@ -11,16 +11,23 @@ one flat block, `tnr`, in IHP SG13G2 with fourteen SRAM macros.
 
 ![routed layout](runs/layout_route.png)
 
-The picture is the routed design of `runs/signoff_first.rst` (Metal2 to
+The picture is the routed design of `runs/signoff_third.rst` (Metal2 to
 Metal4 only; the supply straps above are left out).
 
 Targets and results
 -------------------
 
-Layout and timing figures come from the first full sign-off run on commit
-`7df70bd` (`make signoff`, `runs/signoff_first.rst`). Figures that rest on
-the kit's SRAM views (abstract LEF, black boxes in LVS) are estimates for the
-macros' insides. The design is not signed off.
+The RTL is frozen, and the outline with it, from commit `46536ad` (the RTL
+itself last changed before `7df70bd`). Layout and timing figures come from
+the third full sign-off run, on commit `46536ad` (`make route`, then
+`scripts/signoff.sh`, the recipe of `make signoff`, with `SIGNOFF_RECORD=1`;
+`runs/signoff_third.rst`). That run's core, 3,448.80 x 2,457.00 um, came out
+1.2% over the frozen area because every band was rounded up to the row
+grid. The floorplan now holds the frozen core of 3,427.68 x 2,441.88 um (die
+3,450.36 x 2,464.56 um), and that outline has been run through placement
+only (51.47% placed, floorplan check passes). Figures that rest on the kit's
+SRAM views (abstract LEF, black boxes in LVS) are estimates for the macros'
+insides. The design is not signed off.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -30,55 +37,50 @@ macros' insides. The design is not signed off.
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (6 survivors argued in `runs/mutants_second.rst`) | `signoff` mutants |
 | Logic cells | about 31,000 | 32,654 synthesized (30,833 counted against the plan by `size`) | `signoff` size |
 | Equivalence, crossings, structure | proved, listed, clean | pass | `signoff` equiv, rtl, crossings, structure |
-| Core clock, setup | 9.52 ns, slow corner, 5% OCV | func -0.891 ns (21 endpoints), shift -0.684 ns (16 endpoints) | `signoff` slack |
-| Hold | met at every corner | met in both modes at slow, typical and fast | `signoff` slack |
-| Clock-pin slew | 150 ps at typical | 453 ps on 25 of 7,586 pins | `signoff` clocks |
-| Macro clock lead | 1.1 ns at slow | 1.44 ns | `build/flow/reports/6_final_func.txt` |
-| Electrical | Liberty and SDC limits | 147 slew and 3 SRAM output capacitance misses at slow | `signoff` electrical |
-| Utilization | 53% | 53.77% placed, 55.34% routed (miss; outline refit at freeze) | `scripts/check_floorplan.py` |
-| Aspect ratio | 1.4:1, long edge south | 1.400, die 3,376.4 x 2,411.6 um | `signoff` placement |
+| Core clock, setup | 9.52 ns, slow corner, 5% OCV | func -0.178 ns (4 endpoints, TNS -0.547 ns), shift +0.093 ns | `signoff` slack |
+| Hold | met at every corner | met in both modes, worst +0.004 ns at fast | `signoff` slack |
+| Clock-pin slew | 150 ps at typical | 223 ps on 4 of 7,586 pins | `signoff` clocks |
+| Port registers | within 0.5 ns of the mean arrival | 1.092 ns at slow, 99 of 365 over | `signoff` clocks |
+| Macro clock lead | 1.1 ns at slow | 2.34 ns | `build/flow/reports/6_final_func.txt` |
+| Electrical | Liberty and SDC limits | 9 slew misses at slow (worst 1.039 ns), one SRAM output at 66.7 fF (limit 64) | `signoff` electrical |
+| Utilization | 53 +- 2% | 50.85% placed, 52.41% routed; 51.47% placed on the frozen core | `scripts/check_floorplan.py` |
+| Aspect ratio | 1.4:1, long edge south | 1.400, die 3,471.48 x 2,479.68 um (frozen: 3,450.36 x 2,464.56 um) | `signoff` placement |
 | Routing, antennas | clean | no violation | `signoff` routing, antenna |
-| Static IR drop | 3% per rail | 0.27% VDD, 0.30% VSS at 51.3 mW | `signoff` ir, power |
-| DRC, LVS | clean, no waiver | DRC no violation; LVS match (SRAMs as black boxes) | `signoff` drc, lvs |
+| Static IR drop | 3% per rail | 0.23% VDD, 0.24% VSS at 52.0 mW | `signoff` ir, power |
+| DRC, LVS | clean, no waiver | DRC no violation (density not checked); LVS match (SRAMs as black boxes) | `signoff` drc, lvs |
 
 Closed and open
 ---------------
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the Python model with eleven generated cases,
-the full RTL, the self-checking bench, constraints for both modes, and the
-flow from RTL to GDS: synthesis, floorplan and grid, scan stitching,
-placement, clock tree with an early macro branch, global and detailed
-routing with antenna repair, an ECO repair round on the sign-off command's
-extraction, fill and GDS. `make signoff` runs the sign-off command and the
-project's own checks on the result.
+the full RTL, the self-checking bench, constraints for both modes, RTL
+freeze with the frozen outline, and the flow from RTL to GDS: synthesis,
+floorplan and grid, scan stitching, placement with 192 spare gates in band 2,
+clock tree with an early macro branch, global and detailed routing with
+antenna repair, two ECO repair rounds on the sign-off command's extraction,
+fill and GDS. `make signoff` runs the sign-off command and the project's own
+checks on the result, and CI runs coverage from freeze on. The ghost-mask
+bit already reaches the labeler at the stage where the seed flag is formed,
+so the ECO needs no alignment flops (`doc/plan.rst`, Physical plan).
 
 The project's own checks: the four-state Icarus check (`scripts/four_state.sh`)
 finds every control output at 0 or 1 after reset and after `INIT`, and fails
 on a netlist with `ring_in_ready` cut from its driver. The scan flush
 (`scripts/scan_flush.sh`) shifts a pseudo-random stream through all nine
 chains and compares every scan output (2,629 bits), and fails when one
-flop's scan input is tied low. `scripts/check_floorplan.py` holds the
-database to utilization, aspect ratio, pin sides and order, macro rows and
-orientation, halos, routing layers and chains. On the routed design the four-state
-check passes and the floorplan check traces all nine chains intact but finds
-utilization at 55.34%. The scan flush first failed on the routed netlist
-(824 of 2,629 bits wrong): the kit's models have no clock-to-output delay,
-so flops behind the clock tree raced in simulation. With 0.3 ns given to
-clock to Q in a run-time copy of the models, it passes on the routed
-netlist (`runs/signoff_first.rst`).
+flop's scan input is tied low; it gives the kit's models 0.3 ns of clock to
+output in a run-time copy, since with none the flops behind the clock tree
+race in Icarus. `scripts/check_floorplan.py` holds the database to
+utilization, aspect ratio, pin sides and order, macro rows and orientation,
+halos, routing layers and chains. On the routed design of `runs/signoff_third.rst` the scan flush (2,629 bits), the four-state check and the floorplan check (52.41%, nine chains intact) pass.
 
-Open: the setup, clock-slew and electrical misses above, utilization, each listed in
-`signoff/pending` with its figure; the ghost-mask bit carried past the labeler for the ECO; RTL freeze and the
-outline fixed from the measured growth. The design is not signed off.
-
-Since the run of `7df70bd`, the flow places 192 spare gates in band 2 for
-the ECO, repairs with a 20% slew and capacitance margin at global route, and
-runs the ECO repair in two rounds, each on a fresh extraction, with no new
-buffer weaker than `sg13g2_buf_2`. These changes have been run through
-placement, where the floorplan check, the early sign-off run and the
-structure, equivalence and crossing checks pass; no routed run of them has
-been signed off yet.
+Open, each in `signoff/pending` with its figure: setup in the noise model's
+segment search, clock-pin slew on four register-file pins, port-register
+skew, and the electrical misses. The design is not signed off. The three
+full runs traded these against each other (`runs/README.rst`): the clock
+tree cut at 500 um kept port skew in bound but let routed channel crossings
+reach 722 ps of clock slew, and the cut at 250 um does the reverse.
 
 Tools
 -----
@@ -93,8 +95,8 @@ Use
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds the design to GDS where inputs changed, then runs `signoff run signoff/tnr.toml`, the scan flush and four-state check on the routed netlist, and the floorplan check on the routed database |
-| `make ci` | the test command: `signoff --only lock,design,bench,mutants`, the flow through placement with its constraint and floorplan checks, the four-state check, the scan flush and `signoff --early` on the placed database |
+| `make signoff` | rebuilds the design to GDS where inputs changed, then runs `signoff run signoff/tnr.toml`, the scan flush and four-state check on the routed netlist, and the floorplan check on the routed database; with `SIGNOFF_RECORD=1` the run renews `runs/signoff.csv` |
+| `make ci` | the test command: `signoff --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint and floorplan checks, the four-state check, the scan flush and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/flow` |
 | `make cts`, `make global-route`, `make route` | clock tree; global route; detailed route, ECO repair, fill and GDS |
 | `make power-sources` | regenerates `signoff/tnr.power.toml`, the IR-drop feed points at the ends of the TopMetal2 straps |
