@@ -64,6 +64,25 @@ proc clock_groups {} {
     dict set groups $region [list $tap A [[$tap findITerm X] getNet] ""]
     dict set tap_of [$tap getName] $region
   }
+  # Where a tap's tree holds clock gates, the builder hangs the tap's own
+  # registers on a buffer of their own (clkbuf_regs_*), which makes them a
+  # group inside the tap's tree, balanced like a gate. Its padding buffers
+  # (clkbuf_pad_*) are passed through on the way down.
+  dict for {region tap} $taps {
+    set nets [list [[$tap findITerm X] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} continue
+        if {[string match clkbuf_pad_* [$inst getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+          dict set groups ${region}_regs [list $inst A [[$inst findITerm X] getNet] $region]
+        }
+      }
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
     set parent ""

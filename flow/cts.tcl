@@ -297,9 +297,6 @@ for {set pass 1} {$pass <= 16} {incr pass} {
   if {$pass == 1} {
     set target [expr {max([tcl::mathfunc::max {*}[dict values $means]], $macro_latest + 1.25)}]
   }
-  dict for {name count} $added {
-    dict set steps $name [expr {max(0.04, ([dict get $means $name] - [dict get $before $name]) / $count)}]
-  }
   puts [format "pass %d: target %.3f ns, group means %.3f to %.3f ns" $pass $target \
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
   set groups [clock_groups]
@@ -309,6 +306,12 @@ for {set pass 1} {$pass <= 16} {incr pass} {
     set parent [lindex [dict get $groups $name] 3]
     if {$parent eq ""} { set parent $name } else { dict set nested $name $mean }
     dict set top $parent [expr {[dict exists $top $parent] ? max([dict get $top $parent], $mean) : $mean}]
+  }
+  # A tap is measured by the latest group in its tree, which it moves with
+  # it; a tap whose registers all sit in groups of their own has no mean.
+  set level [dict merge $means $top]
+  dict for {name count} $added {
+    dict set steps $name [expr {max(0.04, ([dict get $level $name] - [dict get $before $name]) / $count)}]
   }
   if {$top_done} { set phase $nested } else { set phase $top }
   set added [dict create]
@@ -325,7 +328,7 @@ for {set pass 1} {$pass <= 16} {incr pass} {
     dict set added $name $count
     dict incr padded $name $count
   }
-  set before $means
+  set before $level
   if {![dict size $added]} {
     if {$top_done} break
     set top_done 1
