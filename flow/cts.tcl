@@ -160,6 +160,63 @@ foreach leaf [band2_leaves] {
 }
 puts "$split_count band 2 clock leaves split"
 
+# far clock loads
+# Where a gate's registers lie on both sides of a macro, the builder can
+# leave a register 500 um from its buffer, across the macro, and that clock
+# pin saw 300 ps of slew at typical. Registers and gates more than 300 um
+# from their driver get a buffer beside them, shared by up to six such
+# loads within 60 um of each other. The balance below absorbs the extra
+# stage.
+set far_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {[string match clkbuf_trunk_* [$net getName]] || [string match clkbuf_macro_* [$net getName]]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  if {$driver eq "" || ![regexp {^sg13g2_(buf|slgcp)_} [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach load $loads {
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} continue
+    lassign [$load getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 300]} { lappend far [list $x $y $load] }
+  }
+  while {[llength $far]} {
+    set far [lassign $far first]
+    lassign $first first_x first_y
+    set members [list $first]
+    set rest {}
+    foreach entry $far {
+      lassign $entry x y
+      if {[llength $members] < 6 && abs($x - $first_x) + abs($y - $first_y) <= [dbu 60]} {
+        lappend members $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $members { lindex $entry 0 }]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $members { lindex $entry 1 }]] / double([llength $members]))}]
+    set name clkbuf_far_[incr far_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach entry $members {
+      set load [lindex $entry 2]
+      $load disconnect
+      $load connect $output
+    }
+  }
+}
+puts "$far_count buffers for far clock loads"
+
 # clock buffers off the macros
 # The tree builder and repair_clock_nets put buffers on the straight line
 # between their loads, some of them over a macro. The legalizer would take
