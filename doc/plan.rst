@@ -388,8 +388,17 @@ each tap. A clock gate with more than 64 registers hangs on the trunk beside
 its tap, so that its own tree starts where the band's tree does. The taps and
 these gates are then delayed by buffers ahead of them until the mean register
 latency below each of them is the same at the slow corner, at least the
-latest macro clock pin plus 1.25 ns. The stream port registers in the south
-band therefore sit on the register mean. ``clk_ring`` drives only the ring node, the
+latest macro clock pin plus 1.25 ns. The clock gates inside a tap's tree
+follow with small buffers of their own, and so do a tap's own registers,
+which the builder hangs on a buffer of their own wherever the tap's tree also
+holds clock gates. The stream port registers in the south band therefore sit
+on the register mean. Where a gate's registers lie on both sides of a
+macro, the builder can drive a register from 500 um away across it, so
+every register or gate more than 300 um from its tree buffer gets a buffer
+of its own beside it before the balance. ``clk_ring`` drives only the ring node, the
 register crossing and their synchronizers. Scan uses mux-D flops in eight
 chains on ``clk_core`` and one on ``clk_ring``; no chain mixes clocks or ends
-on a synchronizer's first stage.
+on a synchronizer's first stage. A chain's last register times its scan
+output, so it is one clocked straight from the clock port wherever the
+chain holds one, since those hang on a balanced tap rather than inside a
+clock gate's tree.

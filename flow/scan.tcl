@@ -86,11 +86,23 @@ foreach {clock count first} [list clk_core $::env(SCAN_CHAINS_CORE) 0 clk_ring $
       if {[lindex $entry 3]} { lappend falling [lindex $entry 0] } else { lappend rising [lindex $entry 0] }
     }
     set members [concat $falling $rising]
-    for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
-      if {![unfit_chain_end [lindex $members $last]]} break
+    # The chain's last register times the scan output, so it should sit on
+    # the register mean: one clocked straight from the clock port, which
+    # hangs on a balanced tap, is taken before one behind a clock gate.
+    set last -1
+    foreach gated {0 1} {
+      for {set candidate [expr {[llength $members] - 1}]} {$candidate >= 0} {incr candidate -1} {
+        set inst [lindex $members $candidate]
+        if {[unfit_chain_end $inst]} continue
+        if {!$gated && ![llength [[[$inst findITerm CLK] getNet] getBTerms]]} continue
+        set last $candidate
+        break
+      }
+      if {$last >= 0} break
     }
     if {$last < 0} { error "chain [expr {$first + $index}] has no register that may end it" }
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+    puts "chain [expr {$first + $index}] ends on [[lindex $members end] getName]"
     lappend chains [list [expr {$first + $index}] $clock $members]
   }
 }
