@@ -167,3 +167,63 @@ macros.
      - 0
      - not run
      - register mean 3.625 ns; port skew 0.632 ns; clock-pin slew 252 ps
+   * - ``trunk_full``
+     - ``7375c96``
+     - GDS on the frozen outline, the whole sign-off command and own checks
+       (``make signoff``)
+     - +0.246 (func), +0.569 (shift)
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - utilization 53.00%; port skew 0.686 ns (2 of 366); clock-pin slew
+       299.5 ps (13 pins); SIGNOFF FAIL with ``clocks`` the one open class
+   * - ``noise_fence``
+     - ``7375c96`` with a placement region
+     - global placement, stopped (GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     - inclusive region ignored, exclusive region diverged
+   * - ``tree_direct``
+     - ``3f6e2a5``
+     - clock tree (``make cts``)
+     -
+     -
+     -
+     -
+     -
+     - registers 3.316 to 3.878 ns at slow; 1,214 hold buffers (1,285)
+   * - ``eco_estimate``
+     - ``3f6e2a5`` with placement estimates in the ECO
+     - GDS; ``signoff --only parasitics,slack,clocks,electrical``
+     - -0.176 (func and shift)
+     - -0.176
+     - +0.041
+     - 0
+     - not run
+     - port skew 0.670 ns; clock-pin slew 276 ps (8 pins); no electrical
+       miss; change not kept
+   * - ``far_loads``
+     - ``c3c7013``
+     - detailed route before antenna repair; ``signoff --only
+       parasitics,clocks`` on ``5_2_route``
+     -
+     -
+     -
+     - 0
+     - not run
+     - clock-pin slew 156.9 ps (2 pins; 299.5 ps on 13 at ``trunk_full``);
+       port skew 0.702 ns (1 of 366)
+   * - ``chain_ends``
+     - ``87f3459``
+     - clock tree (``make cts``)
+     -
+     -
+     -
+     -
+     -
+     - latest chain end +0.321 ns after the register mean at placement
+       parasitics (+0.366 at ``7375c96``)
