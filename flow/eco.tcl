@@ -8,19 +8,6 @@ set block [ord::get_db_block]
 # The sign-off command's own extraction of the input, one file a corner, so
 # that the repair sees the slack that sign-off will. Extracting in this
 # session would leave wires that the router can't read again.
-# Nets that the repair changes lose their extracted parasitics and are
-# estimated from placement, which is set up before the extraction is read:
-# without it they were timed on the library's wire-load models (EST-0027),
-# and run branch_full's second round left two new 1 mm nets at 1.044 ns of
-# slew that those models had passed. The estimate's wire capacitance is
-# the 95th percentile of the extraction's capacitance per micron of pin
-# span over the nets of 300 um and more in branch_full's 6_final (0.364
-# fF/um; median 0.192, the platform's value 0.173), since a long net that
-# the router takes round a congested region carries up to 3.8 times the
-# platform's figure (0.662 fF/um); the platform's resistance (2.07 ohm/um) is above that
-# extraction's 99th percentile (2.04) and stays.
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.64E-04
-estimate_parasitics -placement
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
 }
@@ -147,6 +134,26 @@ foreach net [$block getNets] {
   incr held
 }
 puts "$held clock nets held"
+
+# Nets that the repair changes lose their extracted parasitics and are
+# estimated from placement. Without an estimate they were timed on the
+# library's wire-load models (EST-0027), and run branch_full's second round
+# left two new 1 mm nets at 1.044 ns of slew that those models had passed.
+# The estimate is set up after the clock pass, whose edits would otherwise
+# stay pending and stop the incremental router (EST-0104), and the
+# extraction is then read again over it. Its wire capacitance is the 95th
+# percentile of the extraction's capacitance per micron of pin span over
+# the two-pin nets of 300 um and more in branch_full's 6_final (0.364 fF/um;
+# median 0.192, the platform's value 0.173), since a long net that the
+# router takes round a congested region carries up to 3.8 times the
+# platform's figure (0.662 fF/um). The platform's resistance (2.07 ohm/um)
+# is above that extraction's 99th percentile (2.04) and stays.
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.64E-04
+estimate_parasitics -placement
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
+}
+
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 25
 
