@@ -219,6 +219,14 @@ puts "slew on the extraction: $slew_sized drivers sized up, $slew_left left"
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 
+# The clock nets are released once the repair is done: antenna repair puts
+# diodes on rerouted nets, clock nets among them, and stops on a held one
+# (ODB-0373 on a resized tree buffer's net in the first round of the run
+# after branch_full).
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 0 }
+}
+
 # legalization of the new cells
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move and fewer nets lose their wires (1,015 against 2,138 nets in the
