@@ -143,11 +143,12 @@ $(STAMP_DIR)/route: $(RESULTS_DIR)/5_1_grt.odb FORCE
 $(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route
 	$(call run_openroad,flow/route.tcl,5_route)
 
-# repair on the extracted layout in two rounds, then fill
-# Each round reads the sign-off command's extraction of its input.
+# repair on the extracted layout in two rounds, then a round that mends
+# slew alone, and fill. Each round reads the sign-off command's extraction
+# of its input; $(3) is its script.
 define eco_round
 $(STAMP_DIR)/eco_$(2): $(RESULTS_DIR)/$(1).odb FORCE
-	$$(call stamp,$(RESULTS_DIR)/$(1).odb flow/common.tcl flow/clock_lead.tcl flow/eco.tcl $(SDC_FILE),ROUTE_SETTINGS)
+	$$(call stamp,$(RESULTS_DIR)/$(1).odb flow/common.tcl flow/clock_lead.tcl flow/$(3).tcl $(SDC_FILE),ROUTE_SETTINGS)
 
 $(RESULTS_DIR)/$(2).odb: $(STAMP_DIR)/eco_$(2)
 	@mkdir -p $(LOG_DIR)
@@ -155,10 +156,11 @@ $(RESULTS_DIR)/$(2).odb: $(STAMP_DIR)/eco_$(2)
 	  --out $(RESULTS_DIR)/parasitics_$(1) > $(LOG_DIR)/$(2)_parasitics.log 2>&1
 	test -s $(RESULTS_DIR)/parasitics_$(1)/parasitics/slow_1p08V_125C.spef
 	test -s $(RESULTS_DIR)/parasitics_$(1)/parasitics/fast_1p32V_m40C.spef
-	$$(call run_openroad,flow/eco.tcl,$(2),ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_PARASITICS=$(RESULTS_DIR)/parasitics_$(1))
+	$$(call run_openroad,flow/$(3).tcl,$(2),ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_PARASITICS=$(RESULTS_DIR)/parasitics_$(1))
 endef
-$(eval $(call eco_round,5_route,6_1_eco))
-$(eval $(call eco_round,6_1_eco,6_final))
+$(eval $(call eco_round,5_route,6_1_eco,eco))
+$(eval $(call eco_round,6_1_eco,6_2_eco,eco))
+$(eval $(call eco_round,6_2_eco,6_final,eco_slew))
 
 $(STAMP_DIR)/report_6_final: $(RESULTS_DIR)/6_final.odb FORCE
 	$(call stamp,$(RESULTS_DIR)/6_final.odb $(STAGE_REPORT_INPUTS),MODES)

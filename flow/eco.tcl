@@ -134,98 +134,10 @@ foreach net [$block getNets] {
   incr held
 }
 puts "$held clock nets held"
-
-# Nets that the repair changes lose their extracted parasitics and are
-# estimated from placement. Without an estimate they were timed on the
-# library's wire-load models (EST-0027), and run branch_full's second round
-# left two new 1 mm nets at 1.044 ns of slew that those models had passed.
-# The estimate is set up after the clock pass, whose edits would otherwise
-# stay pending and stop the incremental router (EST-0104), and the
-# extraction is then read again over it. Its wire capacitance is the 95th
-# percentile of the extraction's capacitance per micron of pin span over
-# the two-pin nets of 300 um and more in branch_full's 6_final (0.364 fF/um;
-# median 0.192, the platform's value 0.173), since a long net that the
-# router takes round a congested region carries up to 3.8 times the
-# platform's figure (0.662 fF/um). The platform's resistance (2.07 ohm/um)
-# is above that extraction's 99th percentile (2.04) and stays.
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.64E-04
-estimate_parasitics -placement
-foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-  read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
-}
-
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 25
-
-# slew on the extraction
-# The repair buffers a net by its own estimate of the wire, so a net whose
-# extracted slew misses and whose estimate doesn't is left as it was
-# (u_regfile/net19367 read 0.999 ns before and 1.001 ns after branch_full's
-# second round). Every net that the repair left alone and whose load pins
-# see more than 0.8 ns of slew at the slow corner on the extraction gets
-# its driver sized up one step, a buffer or inverter to twice its drive and
-# another gate to the next drive of its kind; registers, macros and ports
-# are left and listed.
-proc next_drive {master} {
-  if {![regexp {^(sg13g2_[a-z0-9]+?)_([0-9]+)$} $master -> kind size]} { return "" }
-  foreach step {2 4 8 16} {
-    if {$step <= $size} continue
-    set found [[ord::get_db] findMaster ${kind}_$step]
-    if {$found ne "NULL"} { return $found }
-  }
-  return ""
-}
-set changed_now [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  dict set changed_now $name 1
-}
-set slew_sized 0
-set slew_left 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-  set driver ""
-  set worst 0
-  set skip 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_now [[$iterm getInst] getName]]} { set skip 1; break }
-    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq ""} continue
-    foreach vertex [$pin vertices] {
-      set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew rise max]], [sta::time_sta_ui [$vertex slew fall max]])}]
-    }
-  }
-  if {$skip || $worst <= 0.8} continue
-  set next ""
-  if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]
-      && ![regexp {^sg13g2_(s?df|s?lgcp)} [[[$driver getInst] getMaster] getName]]} {
-    set next [next_drive [[[$driver getInst] getMaster] getName]]
-  }
-  if {$next eq "" || [$next getName] in $::env(DONT_USE_CELLS)} {
-    puts [format "net %s: %.3f ns of slew at slow, driver not sized up" [$net getName] $worst]
-    incr slew_left
-    continue
-  }
-  set inst [$driver getInst]
-  puts [format "net %s: %.3f ns of slew at slow, %s sized up from %s to %s" \
-    [$net getName] $worst [$inst getName] [[$inst getMaster] getName] [$next getName]]
-  $inst swapMaster $next
-  incr slew_sized
-}
-puts "slew on the extraction: $slew_sized drivers sized up, $slew_left left"
-
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
-
-# The clock nets are released once the repair is done: antenna repair puts
-# diodes on rerouted nets, clock nets among them, and stops on a held one
-# (ODB-0373 on a resized tree buffer's net in the first round of the run
-# after branch_full).
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 0 }
-}
 
 # legalization of the new cells
 # Cells that the repair left alone are locked, so that only new and resized

@@ -1,0 +1,177 @@
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_design $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+set block [ord::get_db_block]
+
+# The last ECO round: slew on the extraction, nothing else
+# The repair rounds buffer and size each net by their own estimate of its
+# wire, which the router can exceed two to three times where it takes a
+# long net round a congested region, and the nets that a round changes are
+# timed on wire-load models (EST-0027). In run branch_full the second round
+# left 5 pins over the 1.0 ns slew limit at slow: two new buf_2 wire buffers
+# into 1 mm of wire (1.044 ns; 0.684 ns by a placement estimate) and a
+# placement buffer, buf_4, whose 874 um net read 0.999 ns before that round
+# and 1.001 ns after it, since its estimate (0.350 ns) showed nothing to
+# repair. This round reads the sign-off command's extraction of the last
+# repair round and mends each signal net whose load pins see more than 0.8
+# ns at the slow corner by its measure alone: where the farthest load lies
+# over 500 um from the driver, the wire itself is slow, and an
+# sg13g2_buf_8 goes halfway between the driver and the loads' centre;
+# otherwise the driver is sized up one step, a buffer or inverter to twice
+# its drive and another gate to the next drive of its kind. Nets driven by
+# a port, a macro or a register, and drivers at their largest drive, are
+# listed and left. Setup, hold and the clock tree are not repaired here.
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
+}
+puts [format "routed: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow)" \
+  [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 1 }
+}
+
+proc next_drive {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+?)_([0-9]+)$} $master -> kind size]} { return "" }
+  foreach step {2 4 8 16} {
+    if {$step <= $size} continue
+    set found [[ord::get_db] findMaster ${kind}_$step]
+    if {$found ne "NULL"} { return $found }
+  }
+  return ""
+}
+
+# the nets over the bound, all read before any is changed
+sta::worst_slack_cmd max
+set over {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    foreach vertex [$pin vertices] {
+      set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew rise max]], [sta::time_sta_ui [$vertex slew fall max]])}]
+    }
+  }
+  if {$worst > 0.8} { lappend over [list $net $worst] }
+}
+
+global_route -start_incremental
+set split 0
+set sized 0
+set left 0
+foreach entry $over {
+  lassign $entry net worst
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
+      || [regexp {^sg13g2_(s?df|s?lgcp)} [[[$driver getInst] getMaster] getName]]} {
+    puts [format "net %s: %.3f ns of slew at slow, driven by a port, macro or register, left" [$net getName] $worst]
+    incr left
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set span 0
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set span [expr {max($span, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  if {$loads && [microns $span] > 500} {
+    set x [microns [expr {($driver_x + $sum_x / $loads) / 2}]]
+    set y [microns [expr {($driver_y + $sum_y / $loads) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name slew_split -net_name slew_split_net
+    puts [format "net %s: %.3f ns of slew at slow, farthest load %.0f um away, sg13g2_buf_8 at (%.1f, %.1f)" \
+      [$net getName] $worst [microns $span] $x $y]
+    incr split
+    continue
+  }
+  set next [next_drive [[[$driver getInst] getMaster] getName]]
+  if {$next eq "" || [$next getName] in $::env(DONT_USE_CELLS)} {
+    puts [format "net %s: %.3f ns of slew at slow, farthest load %.0f um away, driver at its largest drive, left" \
+      [$net getName] $worst [microns $span]]
+    incr left
+    continue
+  }
+  set inst [$driver getInst]
+  puts [format "net %s: %.3f ns of slew at slow, farthest load %.0f um away, %s sized up from %s to %s" \
+    [$net getName] $worst [microns $span] [$inst getName] [[$inst getMaster] getName] [$next getName]]
+  $inst swapMaster $next
+  incr sized
+}
+puts "slew on the extraction: [llength $over] nets over 0.8 ns, $split split, $sized drivers sized up, $left left"
+puts [format "estimated: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow)" \
+  [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 0 }
+}
+
+# legalization of the new and resized cells only
+proc legalize_new_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+legalize_new_cells $before
+check_placement -verbose
+
+# rerouting of every net on a new, resized or moved cell
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "$changed cells added, resized or moved; [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# antennas of the rerouted nets
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_$round.txt] == 0} break
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  legalize_new_cells $before
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+
+# fill cells, no decap
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_stage $::env(ECO_OUTPUT)
+write_def $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).def
