@@ -218,58 +218,67 @@ $(foreach corner,$(VIEW_CORNERS),$(FINAL_PARASITICS)/$(corner).spef) &: $(RESULT
 	  --out $(RESULTS_DIR)/parasitics_6_final > $(LOG_DIR)/6_final_parasitics.log 2>&1
 	$(foreach corner,$(VIEW_CORNERS),test -s $(FINAL_PARASITICS)/$(corner).spef && ) true
 
-VIEWS_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds $(VIEW_SPEFS) $(SDC_FILE) \
-  flow/views.tcl flow/timing_view.tcl flow/constraints_view.tcl scripts/check_views.sh
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/,tnr.gds tnr.lef tnr.v tnr_physical.v \
+VIEW_SOURCES = $(SDC_FILE) flow/views.tcl flow/timing_view.tcl flow/constraints_view.tcl scripts/check_views.sh
+VIEW_NAMES = tnr.gds tnr.lef tnr.v tnr_physical.v \
   $(foreach corner,$(VIEW_CORNERS),tnr_$(corner).lib tnr_$(corner).spef) \
-  $(foreach mode,$(MODES),tnr_$(mode).sdc))
+  $(foreach mode,$(MODES),tnr_$(mode).sdc)
 
 # read_spef goes on past an extraction of another netlist with a warning, so
 # any warning in a view's session fails the view
 define run_view
-	@mkdir -p $(LOG_DIR) $(VIEWS_DIR)
-	$(3) $(VIEWS_OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
-	! grep '^\[WARNING' $(LOG_DIR)/$(2).log
+	@mkdir -p $(4) $(5)
+	$(3) $(VIEWS_OPENROAD) $(1) 2>&1 | tee $(4)/$(2).log
+	! grep '^\[WARNING' $(4)/$(2).log
 endef
 
+# The views of one revision: $(1) its name, $(2) its results folder, $(3)
+# the views folder, $(4) the folder of its SPEFs, one a corner.
+define view_rules
+$(STAMP_DIR)/views_$(1): $(2)/6_final.odb $(2)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(4)/$(corner).spef) FORCE
+	$$(call stamp,$(2)/6_final.odb $(2)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(4)/$(corner).spef) $(VIEW_SOURCES),$(VIEW_SETTINGS))
+
 # layout views
-$(STAMP_DIR)/views: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds $(VIEW_SPEFS) FORCE
-	$(call stamp,$(VIEWS_INPUTS),$(VIEW_SETTINGS))
+$(3)/tnr.gds: $(STAMP_DIR)/views_$(1)
+	@mkdir -p $(3)
+	cp $(2)/6_final.gds $$@
 
-$(VIEWS_DIR)/tnr.gds: $(STAMP_DIR)/views
-	@mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS_DIR)/6_final.gds $@
-
-$(VIEWS_DIR)/tnr.lef $(VIEWS_DIR)/tnr.v $(VIEWS_DIR)/tnr_physical.v &: $(STAMP_DIR)/views
-	$(call run_view,flow/views.tcl,views_layout)
+$(3)/tnr.lef $(3)/tnr.v $(3)/tnr_physical.v &: $(STAMP_DIR)/views_$(1)
+	$$(call run_view,flow/views.tcl,views_layout,RESULTS_DIR=$(2) VIEWS_DIR=$(3),$(2)/logs,$(3))
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the timing models are written from a copy of the constraints without it
-$(RESULTS_DIR)/views_model.sdc: $(STAMP_DIR)/views
-	grep -v '^ *set_driving_cell ' $(SDC_FILE) > $@
-	! grep -n set_driving_cell $@
+$(2)/views_model.sdc: $(STAMP_DIR)/views_$(1)
+	grep -v '^ *set_driving_cell ' $(SDC_FILE) > $$@
+	! grep -n set_driving_cell $$@
 
-$(VIEWS_DIR)/tnr_%.lib: $(RESULTS_DIR)/views_model.sdc
-	$(call run_view,flow/timing_view.tcl,views_$*,VIEW_CORNER=$* TNR_MODE=func VIEWS_SDC=$<)
+$(3)/tnr_%.lib: $(2)/views_model.sdc
+	$$(call run_view,flow/timing_view.tcl,views_$$*,RESULTS_DIR=$(2) VIEWS_DIR=$(3) VIEWS_PARASITICS=$(4) VIEW_CORNER=$$* TNR_MODE=func VIEWS_SDC=$$<,$(2)/logs,$(3))
 
 # constraints and parasitics
-$(VIEWS_DIR)/tnr_%.sdc: $(STAMP_DIR)/views
-	$(call run_view,flow/constraints_view.tcl,views_$*,TNR_MODE=$*)
+$(3)/tnr_%.sdc: $(STAMP_DIR)/views_$(1)
+	$$(call run_view,flow/constraints_view.tcl,views_$$*,RESULTS_DIR=$(2) VIEWS_DIR=$(3) VIEWS_PARASITICS=$(4) TNR_MODE=$$*,$(2)/logs,$(3))
 
-$(VIEWS_DIR)/tnr_%.spef: $(STAMP_DIR)/views
-	@mkdir -p $(VIEWS_DIR)
-	cp $(VIEWS_PARASITICS)/$*.spef $@
+$(3)/tnr_%.spef: $(STAMP_DIR)/views_$(1)
+	@mkdir -p $(3)
+	cp $(4)/$$*.spef $$@
 
 # checks and checksums
-$(VIEWS_DIR)/SHA256SUMS: $(VIEW_FILES)
-	bash scripts/check_views.sh $^
-	cd $(VIEWS_DIR) && sha256sum $(notdir $^) > $(@F)
+$(3)/SHA256SUMS: $(addprefix $(3)/,$(VIEW_NAMES))
+	bash scripts/check_views.sh $$^
+	cd $(3) && sha256sum $$(notdir $$^) > $$(@F)
 
 # one session at a time, beside a full run that holds the other cores
-.NOTPARALLEL: $(VIEWS_DIR)/SHA256SUMS
+.NOTPARALLEL: $(3)/SHA256SUMS
+endef
 
-.PHONY: views
+# revision A, the base, and revision B, the metal ECO on it
+REVB_PARASITICS := $(CURDIR)/build/flow_revb/parasitics_6_final/parasitics
+$(eval $(call view_rules,base,$(RESULTS_DIR),$(VIEWS_DIR),$(VIEWS_PARASITICS)))
+$(eval $(call view_rules,revb,$(CURDIR)/build/flow_revb,$(CURDIR)/build/views_revb,$(REVB_PARASITICS)))
+
+.PHONY: views views-revb
 views: $(VIEWS_DIR)/SHA256SUMS
+views-revb: $(CURDIR)/build/views_revb/SHA256SUMS
 
 # checks
 .PHONY: check-floorplan flow-ci
@@ -350,11 +359,14 @@ eco-route: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/reports/6_eco_timing.txt: RESULTS_DIR := $(ECO_RESULTS)
 $(ECO_RESULTS)/reports/6_eco_timing.txt: REPORTS_DIR := $(ECO_RESULTS)/reports
 $(ECO_RESULTS)/reports/6_eco_timing.txt: LOG_DIR := $(ECO_RESULTS)/logs
-$(ECO_RESULTS)/reports/6_eco_timing.txt: $(ECO_RESULTS)/6_final.odb flow/eco_revb_timing.tcl
-	-signoff run signoff/tnr_eco.toml -j $(NUM_CORES) --only parasitics \
-	  --out $(ECO_RESULTS)/parasitics_6_final > $(LOG_DIR)/6_eco_parasitics.log 2>&1
-	test -s $(ECO_RESULTS)/parasitics_6_final/parasitics/slow_1p08V_125C.spef
-	test -s $(ECO_RESULTS)/parasitics_6_final/parasitics/fast_1p32V_m40C.spef
+$(foreach corner,$(VIEW_CORNERS),$(REVB_PARASITICS)/$(corner).spef) &: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_RESULTS)/logs
+	-signoff run signoff/tnr_eco.toml -j 2 --only parasitics \
+	  --out $(ECO_RESULTS)/parasitics_6_final > $(ECO_RESULTS)/logs/6_eco_parasitics.log 2>&1
+	$(foreach corner,$(VIEW_CORNERS),test -s $(REVB_PARASITICS)/$(corner).spef && ) true
+
+$(ECO_RESULTS)/reports/6_eco_timing.txt: $(ECO_RESULTS)/6_final.odb flow/eco_revb_timing.tcl \
+  $(REVB_PARASITICS)/slow_1p08V_125C.spef $(REVB_PARASITICS)/fast_1p32V_m40C.spef
 	$(call run_openroad,flow/eco_revb_timing.tcl,6_eco_timing,TNR_MODE=func ECO_PARASITICS=$(ECO_RESULTS)/parasitics_6_final)
 
 .PHONY: eco-timing
@@ -366,11 +378,21 @@ ci:
 	bash scripts/ci.sh
 
 # sign-off
-# Rebuilds the routed design and GDS where their inputs changed, then runs the
-# sign-off command and the project's own checks on them.
-.PHONY: signoff
-signoff: route
-	bash scripts/signoff.sh
+# Rebuilds both revisions to GDS and their hand-off views where their inputs
+# changed: the base, then revision B in metal on it. The sign-off command
+# runs on each configuration, and the project's own checks on each routed
+# database; with make -j the base's run starts while revision B and the
+# views are built. A revision's recipe goes on past a failed check, and the
+# summary fails unless both revisions ran and passed.
+.PHONY: signoff signoff-base signoff-revb
+signoff: signoff-base signoff-revb views views-revb
+	bash scripts/signoff.sh summary
+
+signoff-base: route
+	-bash scripts/signoff.sh base
+
+signoff-revb: eco-synth eco-route eco-timing
+	-bash scripts/signoff.sh revb
 
 # IR-drop feed points from the power grid, committed as signoff/tnr.power.toml
 .PHONY: power-sources

@@ -3,7 +3,7 @@
 set -eu
 cd "$(dirname "$0")/.."
 netlist=${1:-build/flow/orfs/results/ihp-sg13g2/tnr/base/1_2_yosys.v}
-out=build/four_state
+out=${FOUR_STATE_OUT:-build/four_state}
 mkdir -p "$out"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -4,7 +4,7 @@ set -eu
 cd "$(dirname "$0")/.."
 database=${1:-build/flow/3_place.odb}
 chains=${2:-build/flow/scan_chains.def}
-out=build/scan_flush
+out=${SCAN_FLUSH_OUT:-build/scan_flush}
 mkdir -p "$out"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

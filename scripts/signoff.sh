@@ -1,56 +1,100 @@
 #!/usr/bin/env bash
-# the sign-off command on the routed design, then the project's own checks; keeps going after a failure
+# signoff.sh base|revb: the sign-off command on one revision of the routed
+# design, then the project's own checks on it; keeps going after a failure
+# and writes the counts to build/signoff_own/REVISION.status.
+# signoff.sh summary: the two revisions' counts, failing unless both ran and
+# passed.
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-8}
-database=build/flow/6_final.odb
+revision=${1:?usage: signoff.sh base|revb|summary}
+jobs=${SIGNOFF_JOBS:-7}
 out=build/signoff_own
 mkdir -p "$out"
+
+if [ "$revision" = summary ]; then
+    status=0
+    for each in base revb; do
+        if [ ! -s "$out/$each.status" ]; then
+            echo "signoff: $each did not run (no $out/$each.status)"
+            status=1
+            continue
+        fi
+        read -r passed failed < "$out/$each.status"
+        echo "signoff: $each: $passed passed, $failed failed"
+        grep '^signoff: failed ' "$out/$each.summary" 2>/dev/null
+        [ "$failed" = 0 ] || status=1
+    done
+    # both runs rewrite runs/signoff.csv: each revision's rows must be there
+    if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+        for name in tnr tnr_eco; do
+            grep -q "^$name," runs/signoff.csv || { echo "signoff: runs/signoff.csv has no rows of $name"; status=1; }
+        done
+    fi
+    exit $status
+fi
+
+case $revision in
+base) config=signoff/tnr.toml; database=build/flow/6_final.odb ;;
+revb) config=signoff/tnr_eco.toml; database=build/flow_revb/6_final.odb ;;
+*) echo "signoff.sh: no revision $revision"; exit 2 ;;
+esac
+rm -f "$out/$revision.status" "$out/$revision.summary"
 passed=0
 failed=0
 failures=()
 
 run_check() {
-    local name=$1
+    local check=${1}_$revision
     shift
-    local log=$out/$name.log
-    echo "signoff: $name"
+    local log=$out/$check.log
+    echo "signoff: $check"
     if "$@" >"$log" 2>&1; then
         passed=$((passed + 1))
         tail -n 3 "$log"
     else
         failed=$((failed + 1))
-        failures+=("$name")
+        failures+=("$check")
         tail -n 30 "$log"
     fi
 }
 
 final_netlist() {
     [ -f "$database" ] || { echo "no database $database"; return 1; }
-    printf 'read_db %s\nwrite_verilog %s\n' "$database" "$out/6_final.v" > "$out/netlist.tcl"
-    openroad -no_init -exit "$out/netlist.tcl"
+    printf 'read_db %s\nwrite_verilog %s\n' "$database" "$out/6_final_$revision.v" > "$out/netlist_$revision.tcl"
+    openroad -no_init -exit "$out/netlist_$revision.tcl"
 }
 
-# the sign-off command, every check; SIGNOFF_RECORD=1 renews runs/signoff.csv
+# the sign-off command, every check; SIGNOFF_RECORD=1 renews the
+# configuration's rows of runs/signoff.csv
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     record=(--record)
 fi
-run_check signoff signoff run signoff/tnr.toml -j "$jobs" "${record[@]}"
+run_check signoff signoff run "$config" -j "$jobs" "${record[@]}"
 
 # scan shift through every chain of the routed netlist
-run_check scan_flush bash scripts/scan_flush.sh "$database" build/flow/scan_chains.def
+run_check scan_flush env SCAN_FLUSH_OUT="build/scan_flush_$revision" \
+    bash scripts/scan_flush.sh "$database" build/flow/scan_chains.def
 
 # four-state simulation of the routed netlist
 run_check final_netlist final_netlist
-run_check four_state bash scripts/four_state.sh "$out/6_final.v"
+run_check four_state env FOUR_STATE_OUT="build/four_state_$revision" \
+    bash scripts/four_state.sh "$out/6_final_$revision.v"
 
 # utilization, aspect ratio, pin sides and order, macro orientation, routing layers and chains
 run_check floorplan openroad -no_init -exit -python scripts/check_floorplan.py "$database"
 
-for name in "${failures[@]}"; do
-    echo "signoff: failed $name"
-done
-echo "signoff: $passed passed, $failed failed"
+# revision B's change budget: cells added, moved and resized on the base
+if [ "$revision" = revb ]; then
+    run_check eco_count python3 scripts/eco_count.py build/flow/6_final.odb "$database" --limit 250
+fi
+
+{
+    for check in "${failures[@]}"; do
+        echo "signoff: failed $check"
+    done
+    echo "signoff: $revision: $passed passed, $failed failed"
+} | tee "$out/$revision.summary"
+echo "$passed $failed" > "$out/$revision.status"
 [ "$failed" -eq 0 ]
