@@ -340,7 +340,7 @@ ECO_BASE := $(RESULTS_DIR)/6_final.odb
 ECO_RESULTS := $(CURDIR)/build/flow_revb
 ECO_LIMIT := 250
 
-$(STAMP_DIR)/eco_route: FORCE
+$(STAMP_DIR)/eco_route: $(ECO_BASE) FORCE
 	$(call stamp,$(ECO_BASE) flow/common.tcl flow/eco_revb.tcl scripts/eco_count.py $(SDC_FILE),ROUTE_SETTINGS ECO_LIMIT)
 
 $(ECO_RESULTS)/6_final.odb: RESULTS_DIR := $(ECO_RESULTS)
