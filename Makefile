@@ -177,6 +177,7 @@ GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),
 # those errors are let through.
 define stream_gds
 $(1)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(1)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
 	  --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map
