@@ -9,12 +9,11 @@ resets on the west edge. The east edge carries no signal pin. Supply enters on
 TopMetal2 straps that run the full width of the die.
 
 Ports, registers and cycle timing are specified in ``doc/interface.rst`` and
-the function in ``doc/plan.rst``. Figures from a layout come from the full run
-``trunk_full`` of commit ``7375c96`` (``runs/trunk_full.rst``) unless a table
-says otherwise. Figures that rest on the kit's SRAM views (abstract LEF,
-Liberty models, black boxes in LVS) are estimates for the macros' insides and
-are marked so. The design is not signed off, since ``trunk_full`` left the
-``clocks`` class open (see Clocks).
+the function in ``doc/plan.rst``. Figures from a layout come from the release
+run ``release_full`` of commit ``09a329c`` (``runs/release_full.rst``), whose
+sign-off verdict for the base is SIGNOFF PASS, unless a table says otherwise.
+Figures that rest on the kit's SRAM views (abstract LEF, Liberty models,
+black boxes in LVS) are estimates for the macros' insides and are marked so.
 
 Pins
 ----
@@ -22,7 +21,9 @@ Pins
 Pin order was derived from ``flow/pins.tcl`` and checked against the placed
 pins of ``trunk_full``'s routed database (``build/flow/6_final.odb``), read
 with OpenROAD and listed by position along each edge. Both give the same
-order. Positions are pin centres along the edge, from the die's lower left
+order. The pin script has not changed since, and the floorplan check
+(``scripts/check_floorplan.py``) held ``release_full``'s routed database of
+both revisions to the same sides and order. Positions are pin centres along the edge, from the die's lower left
 corner.
 
 Signal pins on the south and north edges are 0.24 x 0.96 um on Metal2 at a
@@ -146,16 +147,14 @@ The two clocks are asynchronous. Every path between them crosses through
 synchronizers and is bounded to 9.52 ns inside the block, with no hold check.
 Timing uses derates of 5% early and late on cells and nets.
 
-The block's clock trees are built and balanced inside it. In ``trunk_full``
-the mean ``clk_core`` arrival at the registers was 3.578 ns after the pin at
-the slow corner, 2.264 ns at typical and 1.542 ns at fast. The SRAM clock pins
-ran 1.619 ns ahead of the register mean at slow. Two figures of the
-``clocks`` class were still open in that run. Two of the 366 registers on
-port paths arrived 0.686 ns from the mean at slow, against a bound of 0.5 ns
-(0.419 ns at typical and 0.259 ns at fast passed). Clock-pin slew reached
-299.5 ps at typical on 13 of 7,586 pins, against 150 ps. The flow has since
-changed the tree and the scan chain ends for both, but no full run has
-confirmed it.
+The block's clock trees are built and balanced inside it. In
+``release_full`` the mean ``clk_core`` arrival at the registers was 3.651 ns
+after the pin at the slow corner, 2.306 ns at typical and 1.567 ns at fast,
+and the mean ``clk_ring`` arrival 0.524, 0.338 and 0.234 ns. The SRAM clock
+pins ran 1.696 ns ahead of the register mean at slow (flow's report). The
+registers on port paths arrived within 0.288 ns of the mean at slow, 0.189
+ns at typical and 0.134 ns at fast (364 registers, bound 0.5 ns), and
+clock-pin slew reached 115.9 ps at typical (bound 150 ps).
 
 Resets
 ------
@@ -274,13 +273,13 @@ lies at the middle of a strap, 1.69 mm from either feed.
      - Static IR drop (estimate)
      - Limit
    * - ``VDD``
-     - 0.243% of the supply
+     - 0.249% of the supply
      - 3%
    * - ``VSS``
-     - 0.242% of the supply
+     - 0.247% of the supply
      - 3%
 
-The drop is that of ``trunk_full`` at 52.55 mW (see Power). The chip's own
+The drop is that of ``release_full``'s base at 52.94 mW (see Power). The chip's own
 drop up to the strap ends adds to these figures.
 
 Keep-outs and halos
@@ -387,8 +386,8 @@ In shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns.
 bypassing their synchronizers. Both are 0 in functional use. In test they
 may change only while ``clk_core`` is stopped, or at least four ``clk_core``
 periods (38.08 ns) before its next active edge. The scan flush of
-``trunk_full``'s routed netlist shifted 2,629 bits through all nine chains and
-compared every scan output.
+``release_full``'s routed base netlist shifted 2,629 bits through all nine
+chains and compared every scan output.
 
 Power
 -----
@@ -400,8 +399,9 @@ Power
      - Value
      - Run
    * - Power on the workload (estimate)
-     - 52.55 mW
-     - ``trunk_full``
+     - 52.94 mW (internal 41.95, switching 10.97, leakage 0.02; clock
+       network 19.36, SRAMs 14.84)
+     - ``release_full``, base
 
 The figure is the sign-off command's power check on the routed netlist with
 its extracted parasitics, in mode ``func`` at the typical corner (1.20 V,
@@ -449,13 +449,16 @@ block vote.
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database and GDS into
-``build/views``, each from the final layout and none by hand. It reruns when
+``make views`` writes the views of revision A, the base, from its routed
+database and GDS into ``build/views``, and ``make views-revb`` those of
+revision B from ``build/flow_revb`` into ``build/views_revb``, with the same
+file names and the same rules; ``make signoff`` makes both. Each view comes
+from the final layout and none by hand. It reruns when
 the content of the database, the GDS, the SPEF or the constraints changes,
 and its OpenROAD sessions run on two threads. The target fails on a missing,
 empty or malformed view, on a Liberty model whose nominal voltage is not its
 corner's, and on any warning in a view's session. It ends by listing every
-view's SHA-256 checksum in ``build/views/SHA256SUMS``.
+view's SHA-256 checksum in ``SHA256SUMS`` beside the views.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +468,8 @@ view's SHA-256 checksum in ``build/views/SHA256SUMS``.
      - How it is made
      - What it leaves out
    * - ``tnr.gds``
-     - copy of ``build/flow/6_final.gds``, streamed by KLayout from the final
+     - copy of ``build/flow/6_final.gds`` (revision B:
+       ``build/flow_revb/6_final.gds``), streamed by KLayout from the final
        DEF with the kit's standard-cell and SRAM GDS
      - Density fill and a seal ring are left out. The fill cells are in it,
        but no shape on a filler layer.
@@ -503,8 +507,9 @@ view's SHA-256 checksum in ``build/views/SHA256SUMS``.
    * - ``tnr_slow_1p08V_125C.spef``, ``tnr_typ_1p20V_25C.spef``,
        ``tnr_fast_1p32V_m40C.spef``
      - copies of the sign-off command's extraction of ``6_final``
-       (``signoff run signoff/tnr.toml --only parasitics``), or of the folder
-       that ``VIEWS_PARASITICS`` names. Net and instance names are those of
+       (``signoff run signoff/tnr.toml --only parasitics``; for revision B
+       ``signoff/tnr_eco.toml``), or, for the base, of the folder that
+       ``VIEWS_PARASITICS`` names. Net and instance names are those of
        the netlists.
      - Nothing of the block's nets. The slow and fast files hold the
        typical extraction's values under a capacitance unit of 1.12 and
@@ -537,5 +542,12 @@ already reaches the labeler at the step where the seed flag is formed, so the
 change needs a few gates from the 192 spare gates in band 2 and no alignment
 flops.
 Pins, clocks, resets, budgets, supply pins and the set of views are those of
-the base design. Every figure of revision B, timing, power and IR drop among
-them, will come from its own full run, and none is given here yet.
+the base design. In ``release_full`` it was built in metal on the base's
+routed database: two spare gates of group 0 (``spare_0_o21ai_1``,
+``spare_0_and2_1``) were rewired into the seed term, 7 nets rerouted, and no
+cell was added, moved or resized. Its timing equals the base's to 1 ps
+(setup +0.144 ns, hold +0.047 ns), the new path into ``issue_seed`` has
+1.239 ns of setup slack at slow and 0.333 ns of hold slack at fast, and its
+DRC, LVS, IR drop, clocks and electrical checks pass. Its sign-off verdict
+was SIGNOFF FAIL, on how its patched bench and RTL are handed to the
+sign-off command (``runs/release_full.rst``); revision B is not signed off.

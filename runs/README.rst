@@ -269,3 +269,49 @@ macros.
      - 0
      - clocks pass (port skew 0.288 ns, clock-pin slew 115.9 ps);
        SIGNOFF FAIL on slew 1.044 ns at slow on 5 pins (``electrical``)
+   * - ``eco_slew_t2``
+     - ``860c353``
+     - second ECO round alone on ``branch_full``'s ``6_1_eco``, placement
+       estimates at 0.364 fF/um (four threads); ``signoff --only
+       parasitics,slack,electrical``
+     - +0.444 (func)
+     - 0
+     - +0.028 (fast)
+     - 0
+     - not run
+     - no slew miss; 156 cells changed (``runs/eco_slew.rst``)
+   * - ``eco_est_full``
+     - ``10bf993``
+     - both ECO rounds with placement estimates from ``branch_full``'s
+       ``5_route`` (seven threads); ``signoff --only
+       parasitics,slack,electrical``
+     - +0.484
+     - 0
+     - -0.038 (slow), 5 endpoints
+     - 0
+     - not run
+     - slew over 1.0 ns on 19 pins, worst 1.791 ns; not kept
+       (``runs/eco_slew.rst``)
+   * - ``eco_slewtest``
+     - ``128346e``
+     - slew round (``flow/eco_slew.tcl``) on ``branch_full``'s ``6_final``
+       (four threads); ``signoff --only parasitics,slack,electrical``
+     - +0.144
+     - 0
+     - +0.047 (fast)
+     - 0
+     - not run
+     - 4 nets split, no slew miss (worst data pin 0.528 ns at slow)
+   * - ``release_full``
+     - ``09a329c``
+     - GDS of both revisions, hand-off views and the whole sign-off
+       command on both configurations (``make -j3 signoff``, seven
+       threads)
+     - +0.144 (func and shift)
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - base SIGNOFF PASS (29 checks, pending empty); revision B SIGNOFF
+       FAIL on how its bench and RTL are handed to the command (13 runs,
+       paths), its layout checks pass with 0 cells added or moved

@@ -11,26 +11,36 @@ one flat block, `tnr`, in IHP SG13G2 with fourteen SRAM macros.
 
 ![routed layout](runs/layout_route.png)
 
-The picture is the routed design of `runs/branch_full.rst` (Metal2 to
+The picture is the routed base design of `runs/release_full.rst` (Metal2 to
 Metal4 only; the supply straps above are left out).
+
+Release 1.0
+-----------
+
+Release 1.0 is not made yet. Revision A, the base, is signed off:
+`release_full` on commit `09a329c` gives SIGNOFF PASS for
+`signoff/tnr.toml`, and the project's own checks pass on its routed
+database. Revision B, the seed-flag ECO in metal on that base, gives
+SIGNOFF FAIL for `signoff/tnr_eco.toml` in the same run: its layout passes
+every check that judges it (frozen, change budget, equivalence with the
+resynthesized patched RTL, timing, electrical, clocks, DRC, LVS, IR drop),
+but the command reads its patched bench and RTL from the project's root and
+allows a bench twelve runs, against revision B's thirteen (see Closed and
+open). The release is marked 1.0 once both pass in one `make signoff`.
 
 Targets and results
 -------------------
 
-The RTL is frozen, and the outline with it (core 3,427.68 x 2,441.88 um,
-die 3,450.36 x 2,464.56 um). The table's layout and timing figures come
-from the last full sign-off run, `branch_full` on commit `b438041`
-(`make route` and `scripts/signoff.sh` at seven threads with
-`SIGNOFF_RECORD=1`; `runs/branch_full.rst`). Its verdict was SIGNOFF FAIL:
-`clocks` passed and failed only on its pending row, which is removed, and
-`electrical` missed on 5 pins by 44 ps of slew, now the one pending row.
-The run before it, `ends_full` on `d5ab17c` at eight threads
-(`runs/ends_full.rst`), was SIGNOFF OPEN with 28 checks passed and
-`clocks` open. Figures that rest on the kit's SRAM views (abstract LEF,
-black boxes in LVS) are estimates for the macros' insides. The design is
-not signed off.
+The RTL and the netlist are frozen, and the outline with them (core
+3,427.68 x 2,441.88 um, die 3,450.36 x 2,464.56 um). The table's figures
+come from the release run, `release_full` on commit `09a329c` (`make -j3
+signoff NUM_CORES=7 SIGNOFF_JOBS=7 SIGNOFF_RECORD=1`; `runs/release_full.rst`),
+for the base, revision A. Its verdict is SIGNOFF PASS for
+`signoff/tnr.toml`. Revision B's column is in the next table. Figures that
+rest on the kit's SRAM views (abstract LEF, Liberty models, black boxes in
+LVS) are estimates for the macros' insides.
 
-| Target | Specification | Result | Source |
+| Target | Specification | Result (revision A) | Source |
 |---|---|---|---|
 | Line rate | 2 pixels per cycle | 2.00 (lowest line of the workload run) | `signoff` bench |
 | Bench against model | cycle for cycle, every run | 12 of 12 runs pass on RTL, and on the synthesized and routed netlists from four start states each (gatesim) | `signoff` bench, gatesim |
@@ -38,19 +48,31 @@ not signed off.
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (6 survivors argued in `runs/mutants_second.rst`) | `signoff` mutants |
 | Logic cells | about 31,000 | 32,654 synthesized (30,833 counted against the plan by `size`) | `signoff` size |
 | Equivalence, crossings, structure | proved, listed, clean | pass | `signoff` equiv, rtl, crossings, structure |
-| Core clock, setup | 9.52 ns, slow corner, 5% OCV | met in every mode and corner, worst +0.145 ns (func and shift, slow, the ring node's crossing into `result_data`) | `signoff` slack |
+| Core clock, setup | 9.52 ns, slow corner, 5% OCV | met in every mode and corner, worst +0.144 ns (func and shift, slow, the ring node's crossing into `result_data`); TNS 0 | `signoff` slack |
 | Hold | met at every corner | met in both modes, worst +0.047 ns at fast | `signoff` slack |
 | Clock-pin slew | 150 ps at typical | 115.9 ps, no pin over | `signoff` clocks |
-| Port registers | within 0.5 ns of the mean arrival | 0.288 ns at slow, 0.188 ns typical, 0.134 ns fast (364 registers) | `signoff` clocks |
-| Register clock mean | under 3 ns at slow (aim) | 3.651 ns at slow (open) | `signoff` clocks |
-| Macro clock lead | 1.1 to 1.6 ns at slow | 1.696 ns (open; 1.599 ns at `d5ab17c`) | `build/flow/reports/6_final_func.txt` |
-| Electrical | Liberty and SDC limits | slew 1.044 ns at slow on 5 pins against 1.0 (open); capacitance and fanout met | `signoff` electrical |
+| Port registers | within 0.5 ns of the mean arrival | 0.288 ns at slow, 0.189 ns typical, 0.134 ns fast (364 registers) | `signoff` clocks |
+| Register clock mean | under 3 ns at slow (aim) | 3.651 ns at slow (aim not met) | `signoff` clocks |
+| Macro clock lead | 1.1 to 1.6 ns at slow (plan) | 1.696 ns (plan not met) | `build/flow/reports/6_final_func.txt` |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss; worst data slew 0.528 ns at slow | `signoff` electrical |
 | Utilization | 53 +- 2% | 53.08% (sign-off), 53.06% (`check_floorplan.py`) | `signoff` placement, own check |
 | Aspect ratio | 1.4:1, long edge south | 1.400, die 3,450.36 x 2,464.56 um | `signoff` placement |
 | Routing, antennas | clean | no violation, no global-route overflow | `signoff` routing, antenna |
 | Static IR drop | 3% per rail | 0.249% VDD, 0.247% VSS at 52.94 mW | `signoff` ir, power |
 | DRC, LVS | clean, no waiver | DRC no violation (862 rules); LVS match (SRAMs as black boxes) | `signoff` drc, lvs |
-| Scan flush, four-state | every chain, no unknown control output | 2,629 bits over 9 chains; control outputs known | `scripts/scan_flush.sh`, `scripts/four_state.sh` |
+| Scan flush, four-state | every chain, no unknown control output | 2,629 bits over 9 chains; control outputs known (four-state pass) | `scripts/scan_flush.sh`, `scripts/four_state.sh` |
+
+Revision B in the same run (`build/flow_revb`, `signoff/tnr_eco.toml`):
+
+| Target | Specification | Result (revision B) | Source |
+|---|---|---|---|
+| Change budget | at most 250 cells added or moved | 0 added, 0 moved, 0 resized: two spare gates rewired in metal | `signoff` goals, frozen; `scripts/eco_count.py` |
+| Frozen base | clock tree, ports, pins, pin order, outline kept | 0 changes outside the three listed cells | `signoff` frozen |
+| Equivalence | with the resynthesized patched RTL | 7,586 registers, 98 outputs, 4,204 macro inputs proved equal | `signoff` equiv |
+| Timing | as the base | setup +0.144 ns, hold +0.047 ns; `issue_seed` setup +1.239 ns at slow, hold +0.333 ns at fast | `signoff` slack, `make eco-timing` |
+| Electrical | Liberty and SDC limits | no miss; worst slew 0.943 ns at slow on `spare_0_and2_1/A` | `signoff` electrical |
+| DRC, LVS, IR drop | clean; 3% | no violation; match; 0.249% VDD | `signoff` drc, lvs, ir |
+| Bench, coverage, mutants, gates, RTL proof | as the base, plus `mask_seed` | fail: 13 bench runs against the command's 12, and the patched case folder and RTL were not found from the project's root | `signoff` design, bench, coverage, mutants, gatesim, rtl |
 
 Closed and open
 ---------------
@@ -59,18 +81,14 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the Python model with twelve generated
 cases (a reset sweep over every cycle of a register write and read across
 the crossing among them), the full RTL, the self-checking bench,
-constraints for both modes, RTL freeze with the frozen outline, and the
-flow from RTL to GDS: synthesis, floorplan and grid, scan stitching,
-placement with 192 spare gates in band 2, a clock trunk to each logic
-region with balanced taps and clock gates, an early macro branch, global
-and detailed routing with antenna repair, two ECO repair rounds on the
-sign-off command's extraction, fill and GDS. `make signoff` runs the
-sign-off command and the project's own checks on the result, and CI runs
-coverage from freeze on. The ghost-mask bit already reaches the labeler at
-the stage where the seed flag is formed, so the ECO needs no alignment
-flops (`doc/plan.rst`, Physical plan). At `b438041` setup, hold, the
-clock checks, capacitance, fanout, DRC, LVS, IR drop, antennas and routing
-pass on the frozen outline.
+constraints for both modes, RTL and netlist freeze with the frozen
+outline, and the flow from RTL to GDS: synthesis, floorplan and grid, scan
+stitching, placement with 192 spare gates in band 2, a clock trunk to each
+logic region with balanced taps and clock gates, an early macro branch,
+global and detailed routing with antenna repair, two ECO repair rounds and
+a slew round on the sign-off command's extraction, fill and GDS. The
+closure of every violation class on the frozen outline: `release_full`
+gives SIGNOFF PASS for the base with `signoff/pending` empty.
 
 The project's own checks: the four-state Icarus check
 (`scripts/four_state.sh`) finds every control output at 0 or 1 after reset
@@ -81,37 +99,30 @@ bits), and fails when one flop's scan input is tied low; it gives the kit's
 models 0.3 ns of clock to output in a run-time copy, since with none the
 flops behind the clock tree race in Icarus. `scripts/check_floorplan.py`
 holds the database to utilization, aspect ratio, pin sides and order,
-macro rows and orientation, halos, routing layers and chains. All three
-pass on the routed design of `branch_full`, as on that of `ends_full`.
+macro rows and orientation, halos, routing layers and chains.
+`scripts/signoff.sh summary` fails unless both revisions ran and passed,
+and was seen to fail with a revision missing and with one failed check.
 
-Closed since `trunk_full`: the `clocks` class. Each scan chain ends on a
-register clocked straight from the port where the chain has one, each
-tap's own registers are balanced as a group, clock loads over 300 um from
-their driver get a buffer beside them, long branches get a buffer of their
-own beside the driver, and each ECO round moves port registers that sit
-over 0.3 ns off the mean and sizes up tree buffers with slow clock pins
-(`doc/plan.rst`, Clocking; `runs/clock_fixes.rst`, `runs/ends_full.rst`,
-`runs/branch_full.rst`).
+Open:
 
-Open, in `signoff/pending` with its figure: `electrical`. The second ECO
-round inserted two `sg13g2_buf_2` wire buffers that drive about 1 mm of
-wire each, and their loads see 1.044 ns of slew at slow against 1.0 ns.
-The round judges the nets it changes on wire-load estimates, so the next
-step is to size new buffers by the length of the wire they drive. Also
-open: the macro clock lead (1.696 ns, over the plan's 1.6 ns) and the
-register mean at slow (3.651 ns, above the 3 ns aimed at). Two ideas were
-tried and not kept: a placement region for the noise model
-(`runs/noise_fence.rst`) and placement estimates for the nets that the ECO
-changes (`runs/eco_estimate.rst`).
+- Revision B's sign-off (`signoff/pending`, rows `tnr_eco:*`). The
+  patched `build/eco/src/design.json` names its sources, bench and case
+  folder relative to its own folder, while the command reads them from the
+  project's root; it is to name them from the root. And the command allows
+  twelve bench runs: revision B's bench is to run `mask_seed` inside one of
+  the twelve runs (for instance a run that takes two cases in turn), so that
+  every revision A case still runs. Then `make signoff` again, and release
+  1.0.
+- Not met, and recorded as reached: the macro clock lead (1.696 ns at
+  slow, over the plan's 1.1 to 1.6 ns) and the register mean at slow
+  (3.651 ns, above the 3 ns aimed at). Neither is a sign-off limit, and the
+  base is now frozen.
+- Two ideas tried and not kept: a placement region for the noise model
+  (`runs/noise_fence.rst`), and placement estimates for the nets that the
+  ECO rounds change (`runs/eco_estimate.rst`, `runs/eco_slew.rst`).
 
-Revision B, the seed-flag ECO, is written but not signed off: the patches
-in `eco/` pass its bench (13 cases, the new `mask_seed` case failing on
-the base RTL), `make eco-route` builds it from two spare gates on a routed
-base, and `signoff/tnr_eco.toml` proved it equivalent and frozen on the
-base of `trunk_full` (`--only equiv,frozen`). Its full sign-off run, the
-hand-off views of the final base (`make views`, tried on `trunk_full`),
-netlist freeze and release 1.0 are still to come. `doc/integration.rst`
-holds the integration notes with the figures of `trunk_full`.
+`doc/integration.rst` holds the integration notes with the figures of
+`release_full`.
 
 Tools
 -----
@@ -126,11 +137,11 @@ Use
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds the design to GDS where inputs changed, then runs `signoff run signoff/tnr.toml`, the scan flush and four-state check on the routed netlist, and the floorplan check on the routed database; with `SIGNOFF_RECORD=1` the run renews `runs/signoff.csv` |
+| `make signoff` | rebuilds both revisions to GDS where inputs changed (the base; revision B from `eco/` on it), writes both sets of hand-off views, runs `signoff run` on `signoff/tnr.toml` and `signoff/tnr_eco.toml`, and on each routed database the scan flush, the four-state check of its netlist and the floorplan check, and for revision B the change count; `make -j3 signoff` runs the base's sign-off while revision B and the views are built. With `SIGNOFF_RECORD=1` each run renews its rows of `runs/signoff.csv`. The last line is the summary of both revisions (`scripts/signoff.sh summary`) |
 | `make ci` | the test command: `signoff --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint and floorplan checks, the four-state check, the scan flush and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/flow` |
 | `make cts`, `make global-route`, `make route` | clock tree; global route; detailed route, ECO repair, fill and GDS |
-| `make views` | the hand-off views of the routed design in `build/views` (`doc/integration.rst`, Hand-off views), checked and listed with their checksums; `VIEWS_PARASITICS=DIR` takes the SPEF from another extraction of the same layout |
+| `make views`, `make views-revb` | the hand-off views of the base in `build/views` and of revision B in `build/views_revb` (`doc/integration.rst`, Hand-off views), checked and listed with their checksums; `VIEWS_PARASITICS=DIR` takes the base's SPEF from another extraction of the same layout |
 | `make power-sources` | regenerates `signoff/tnr.power.toml`, the IR-drop feed points at the ends of the TopMetal2 straps |
 | `scripts/sim.sh CASE...` | the top-level bench in Verilator outside sign-off |
 | `make eco-bench` | builds revision B in `build/eco/src` from the sources and `eco/*.patch`, regenerates its cases with the patched generator and runs each on the patched RTL. `scripts/eco_bench.sh --base-rtl CASE...` runs the base RTL against the same cases |
