@@ -240,6 +240,17 @@ removed. ``make eco-timing`` on the command's extraction of revision B:
   issue_seed fast hold slack 0.333 ns
   issue_seed from loop_masked fast hold slack 0.693 ns
 
+The project's own checks on revision B's routed database passed: scan
+flush (2,629 bits over 9 chains), four-state, floorplan, and the change
+count. ``scripts/signoff.sh summary`` then failed the run, as it should
+with one revision failed:
+
+::
+
+  signoff: base: 5 passed, 0 failed
+  signoff: revb: 5 passed, 1 failed
+  signoff: failed signoff_revb
+
 Both sets of hand-off views were written and checked (``VIEWS PASS 12
 files`` each, ``build/views`` and ``build/views_revb``).
 

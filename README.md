@@ -72,6 +72,7 @@ Revision B in the same run (`build/flow_revb`, `signoff/tnr_eco.toml`):
 | Timing | as the base | setup +0.144 ns, hold +0.047 ns; `issue_seed` setup +1.239 ns at slow, hold +0.333 ns at fast | `signoff` slack, `make eco-timing` |
 | Electrical | Liberty and SDC limits | no miss; worst slew 0.943 ns at slow on `spare_0_and2_1/A` | `signoff` electrical |
 | DRC, LVS, IR drop | clean; 3% | no violation; match; 0.249% VDD | `signoff` drc, lvs, ir |
+| Scan flush, four-state, floorplan | as the base | 2,629 bits over 9 chains; control outputs known; floorplan check passes | own scripts on `build/flow_revb/6_final.odb` |
 | Bench, coverage, mutants, gates, RTL proof | as the base, plus `mask_seed` | fail: 13 bench runs against the command's 12, and the patched case folder and RTL were not found from the project's root | `signoff` design, bench, coverage, mutants, gatesim, rtl |
 
 Closed and open
