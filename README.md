@@ -24,9 +24,9 @@ database. Revision B, the seed-flag ECO in metal on that base, gives
 SIGNOFF FAIL for `signoff/tnr_eco.toml` in the same run: its layout passes
 every check that judges it (frozen, change budget, equivalence with the
 resynthesized patched RTL, timing, electrical, clocks, DRC, LVS, IR drop),
-but the command reads its patched bench and RTL from the project's root and
-allows a bench twelve runs, against revision B's thirteen (see Closed and
-open). The release is marked 1.0 once both pass in one `make signoff`.
+but its patched copy names its bench cases and RTL from its own folder
+while the command reads them from the project's root, and its bench has
+thirteen runs where the command allows twelve (see Closed and open). The release is marked 1.0 once both pass in one `make signoff`.
 
 Targets and results
 -------------------
