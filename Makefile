@@ -316,11 +316,13 @@ eco-bench:
 $(STAMP_DIR)/eco_source: FORCE
 	$(call stamp,$(ECO_SOURCE_INPUTS),)
 
-$(ECO_SOURCE)/design.json: $(STAMP_DIR)/eco_source
+# the copy's own design.json, and build/eco/design.json with its paths named
+# from the project's root, for the sign-off command
+$(ECO_SOURCE)/design.json $(ECO_DIR)/design.json &: $(STAMP_DIR)/eco_source
 	bash scripts/eco_bench.sh --source-only
 
 .PHONY: eco-source
-eco-source: $(ECO_SOURCE)/design.json
+eco-source: $(ECO_SOURCE)/design.json $(ECO_DIR)/design.json
 
 # The patched copy's file list is read when the recipe runs, after the copy
 # is made, so a file that a patch adds is hashed too.

@@ -1,17 +1,15 @@
 diff --git a/design.json b/design.json
-index 72ed3e8..86b5f02 100644
 --- a/design.json
 +++ b/design.json
-@@ -71,7 +71,8 @@
-       "+case=ring_reset",
-       "+case=both_reset",
-       "+case=framing",
--      "+case=reset_sweep"
-+      "+case=reset_sweep",
-+      "+case=mask_seed"
-     ]
-   },
-   "spec": "doc/plan.rst",
+@@ -63,7 +63,7 @@
+       "+case=workload",
+       "+case=stalls",
+       "+case=label_overflow",
+-      "+case=merge_patterns",
++      "+case=merge_patterns +then=mask_seed",
+       "+case=merge_overflow",
+       "+case=early_frame",
+       "+case=commit_sof",
 diff --git a/model/make_cases.py b/model/make_cases.py
 index ce4c679..a8f468a 100644
 --- a/model/make_cases.py

@@ -27,6 +27,9 @@ run_check() {
 # function checks on the sources, with coverage from RTL freeze on
 run_check function signoff run signoff/tnr.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 
+# revision B's function checks on its patched copy in build/eco
+run_check function_revb bash -c "make eco-source && signoff run signoff/tnr_eco.toml -j $jobs --only design,bench,coverage,mutants --out build/ci/signoff_function_revb"
+
 # flow through placement, with its constraint and floorplan checks
 run_check flow make flow-ci NUM_CORES="$jobs"
 

@@ -1,5 +1,7 @@
 include = ["signoff/tnr.limits.toml", "signoff/tnr.power.toml"]
-design = "build/eco/src/design.json"
+# the patched copy's design.json with its paths named from the project's
+# root, written by make eco-source (scripts/eco_bench.sh --source-only)
+design = "build/eco/design.json"
 patience = 4
 
 [vars]
@@ -12,8 +14,8 @@ synth = "build/eco/orfs/results/ihp-sg13g2/tnr/base/1_2_yosys.v"
 odb = "build/flow_revb/$final.odb"
 gds = "build/flow_revb/$final.gds"
 
-# The base layers are not kept: the new seed term's input wire needs an
-# antenna diode beside spare_0_and2_1, set into the fill.
+# The base layers are not kept: the seed term's wires are new metal. No
+# antenna diode was needed on the final base (release_full, 09a329c).
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement", "netlist"]
