@@ -12,6 +12,9 @@ Ports, registers and cycle timing are specified in ``doc/interface.rst`` and
 the function in ``doc/plan.rst``. Figures from a layout come from the release
 run ``release_full`` of commit ``09a329c`` (``runs/release_full.rst``), whose
 sign-off verdict for the base is SIGNOFF PASS, unless a table says otherwise.
+Release 1.0 is ``release_10`` of commit ``1a0b79b`` (``runs/release_10.rst``),
+which signed off the same two layouts with the same figures and gives
+SIGNOFF PASS for both revisions.
 Figures that rest on the kit's SRAM views (abstract LEF, Liberty models,
 black boxes in LVS) are estimates for the macros' insides and are marked so.
 
@@ -549,5 +552,10 @@ cell was added, moved or resized. Its timing equals the base's to 1 ps
 (setup +0.144 ns, hold +0.047 ns), the new path into ``issue_seed`` has
 1.239 ns of setup slack at slow and 0.333 ns of hold slack at fast, and its
 DRC, LVS, IR drop, clocks and electrical checks pass. Its sign-off verdict
-was SIGNOFF FAIL, on how its patched bench and RTL are handed to the
-sign-off command (``runs/release_full.rst``); revision B is not signed off.
+there was SIGNOFF FAIL, on how its patched bench and RTL were handed to the
+sign-off command (``runs/release_full.rst``). With that mended (commit
+``1a0b79b``, ``runs/revb_bench.rst``), ``release_10`` gives SIGNOFF PASS for
+``signoff/tnr_eco.toml`` on the same layout (``runs/release_10.rst``): its
+bench runs every case of revision A and the new case ``mask_seed`` against
+the patched model, on RTL and on both netlists, and its netlist is proved
+equal to the patched RTL.

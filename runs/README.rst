@@ -315,3 +315,29 @@ macros.
      - base SIGNOFF PASS (29 checks, pending empty); revision B SIGNOFF
        FAIL on how its bench and RTL are handed to the command (13 runs,
        paths), its layout checks pass with 0 cells added or moved
+   * - ``revb_function``
+     - ``1a0b79b``
+     - revision B's patched copy; ``signoff --only
+       design,bench,coverage,mutants,gatesim,rtl`` on
+       ``signoff/tnr_eco.toml``
+     -
+     -
+     -
+     -
+     -
+     - 12 bench runs (``mask_seed`` after ``merge_patterns``) pass on RTL
+       and both netlists, lines 99.6%, branches 97.7%, mutants 27 of 30 and
+       17 of 20, rtl proved; the base RTL fails ``mask_seed``
+       (``runs/revb_bench.rst``)
+   * - ``release_10``
+     - ``1a0b79b``
+     - both revisions' layouts and views of ``release_full`` (unchanged
+       stamps), the whole sign-off command on both configurations and the
+       own checks (``make -j3 signoff``, seven threads)
+     - +0.144 (func and shift)
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - base and revision B SIGNOFF PASS, pending empty; release 1.0
+       (``runs/release_10.rst``)

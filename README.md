@@ -11,32 +11,32 @@ one flat block, `tnr`, in IHP SG13G2 with fourteen SRAM macros.
 
 ![routed layout](runs/layout_route.png)
 
-The picture is the routed base design of `runs/release_full.rst` (Metal2 to
-Metal4 only; the supply straps above are left out).
+The picture is the routed base design, built in `runs/release_full.rst` and
+signed off in `runs/release_10.rst` (Metal2 to Metal4 only; the supply
+straps above are left out).
 
 Release 1.0
 -----------
 
-Release 1.0 is not made yet. Revision A, the base, is signed off:
-`release_full` on commit `09a329c` gives SIGNOFF PASS for
-`signoff/tnr.toml`, and the project's own checks pass on its routed
-database. Revision B, the seed-flag ECO in metal on that base, gives
-SIGNOFF FAIL for `signoff/tnr_eco.toml` in the same run: its layout passes
-every check that judges it (frozen, change budget, equivalence with the
-resynthesized patched RTL, timing, electrical, clocks, DRC, LVS, IR drop),
-but its patched copy names its bench cases and RTL from its own folder
-while the command reads them from the project's root, and its bench has
-thirteen runs where the command allows twelve (see Closed and open). The release is marked 1.0 once both pass in one `make signoff`.
+This is release 1.0. Both revisions are signed off in one run,
+`release_10` on commit `1a0b79b` (`make -j3 signoff NUM_CORES=7
+SIGNOFF_JOBS=7 SIGNOFF_RECORD=1`; `runs/release_10.rst`): SIGNOFF PASS for
+`signoff/tnr.toml`, revision A, the base, and SIGNOFF PASS for
+`signoff/tnr_eco.toml`, revision B, the seed-flag ECO in metal on that base.
+The project's own checks pass on both routed databases, both sets of
+hand-off views were written and checked, and `signoff/pending` is empty.
 
 Targets and results
 -------------------
 
 The RTL and the netlist are frozen, and the outline with them (core
 3,427.68 x 2,441.88 um, die 3,450.36 x 2,464.56 um). The table's figures
-come from the release run, `release_full` on commit `09a329c` (`make -j3
-signoff NUM_CORES=7 SIGNOFF_JOBS=7 SIGNOFF_RECORD=1`; `runs/release_full.rst`),
-for the base, revision A. Its verdict is SIGNOFF PASS for
-`signoff/tnr.toml`. Revision B's column is in the next table. Figures that
+come from the release run, `release_10` on commit `1a0b79b`
+(`runs/release_10.rst`), for the base, revision A; its verdict is SIGNOFF
+PASS for `signoff/tnr.toml`. The base's layout in that run is the one built
+in `release_full` on commit `09a329c`: the base's inputs have not changed
+since the freeze, so its stages had the same content stamps and were not
+rerun. Revision B's column is in the next table. Figures that
 rest on the kit's SRAM views (abstract LEF, Liberty models, black boxes in
 LVS) are estimates for the macros' insides.
 
@@ -62,18 +62,22 @@ LVS) are estimates for the macros' insides.
 | DRC, LVS | clean, no waiver | DRC no violation (862 rules); LVS match (SRAMs as black boxes) | `signoff` drc, lvs |
 | Scan flush, four-state | every chain, no unknown control output | 2,629 bits over 9 chains; control outputs known (four-state pass) | `scripts/scan_flush.sh`, `scripts/four_state.sh` |
 
-Revision B in the same run (`build/flow_revb`, `signoff/tnr_eco.toml`):
+Revision B in the same run (`build/flow_revb`, `signoff/tnr_eco.toml`;
+SIGNOFF PASS). Its layout is the one built on the base in `release_full`;
+its patched bench, cases and sign-off configuration are those of `1a0b79b`:
 
 | Target | Specification | Result (revision B) | Source |
 |---|---|---|---|
 | Change budget | at most 250 cells added or moved | 0 added, 0 moved, 0 resized: two spare gates rewired in metal | `signoff` goals, frozen; `scripts/eco_count.py` |
 | Frozen base | clock tree, ports, pins, pin order, outline kept | 0 changes outside the three listed cells | `signoff` frozen |
 | Equivalence | with the resynthesized patched RTL | 7,586 registers, 98 outputs, 4,204 macro inputs proved equal | `signoff` equiv |
-| Timing | as the base | setup +0.144 ns, hold +0.047 ns; `issue_seed` setup +1.239 ns at slow, hold +0.333 ns at fast | `signoff` slack, `make eco-timing` |
+| Timing | as the base | setup +0.144 ns, hold +0.047 ns; `issue_seed` setup +1.239 ns at slow, hold +0.333 ns at fast (`release_full`) | `signoff` slack, `make eco-timing` |
 | Electrical | Liberty and SDC limits | no miss; worst slew 0.943 ns at slow on `spare_0_and2_1/A` | `signoff` electrical |
 | DRC, LVS, IR drop | clean; 3% | no violation; match; 0.249% VDD | `signoff` drc, lvs, ir |
 | Scan flush, four-state, floorplan | as the base | 2,629 bits over 9 chains; control outputs known; floorplan check passes | own scripts on `build/flow_revb/6_final.odb` |
-| Bench, coverage, mutants, gates, RTL proof | as the base, plus `mask_seed` | fail: 13 bench runs against the command's 12, and the patched case folder and RTL were not found from the project's root | `signoff` design, bench, coverage, mutants, gatesim, rtl |
+| Bench against the patched model | every revision A case plus `mask_seed`, cycle for cycle | 12 of 12 runs pass (`mask_seed` after `merge_patterns` in one run), on RTL and on the synthesized and routed netlists from four start states each; the base RTL fails `mask_seed` (`runs/revb_bench.rst`) | `signoff` bench, gatesim; `scripts/eco_bench.sh` |
+| Coverage, mutants | as the base | 99.6% lines, 97.7% branches; 27 of 30, 17 of 20 (the base's six survivors) | `signoff` coverage, mutants |
+| RTL proof | against the patched sources | 7,599 registers, 98 outputs, 4,204 macro inputs proved equal | `signoff` rtl |
 
 Closed and open
 ---------------
@@ -89,7 +93,12 @@ logic region with balanced taps and clock gates, an early macro branch,
 global and detailed routing with antenna repair, two ECO repair rounds and
 a slew round on the sign-off command's extraction, fill and GDS. The
 closure of every violation class on the frozen outline: `release_full`
-gives SIGNOFF PASS for the base with `signoff/pending` empty.
+gives SIGNOFF PASS for the base with `signoff/pending` empty. Revision B,
+the seed-flag ECO: its rule in the specification beside revision A's, its
+patches to the RTL, model, cases, bench and documents in `eco/`, the new
+case `mask_seed` (fails on the base RTL, passes on the patched one), the
+metal ECO on the routed base from two spare gates, its hand-off views, and
+SIGNOFF PASS for `signoff/tnr_eco.toml` in `release_10`. Release 1.0.
 
 The project's own checks: the four-state Icarus check
 (`scripts/four_state.sh`) finds every control output at 0 or 1 after reset
@@ -106,24 +115,27 @@ and was seen to fail with a revision missing and with one failed check.
 
 Open:
 
-- Revision B's sign-off (`signoff/pending`, rows `tnr_eco:*`). The
-  patched `build/eco/src/design.json` names its sources, bench and case
-  folder relative to its own folder, while the command reads them from the
-  project's root; it is to name them from the root. And the command allows
-  twelve bench runs: revision B's bench is to run `mask_seed` inside one of
-  the twelve runs (for instance a run that takes two cases in turn), so that
-  every revision A case still runs. Then `make signoff` again, and release
-  1.0.
 - Not met, and recorded as reached: the macro clock lead (1.696 ns at
   slow, over the plan's 1.1 to 1.6 ns) and the register mean at slow
   (3.651 ns, above the 3 ns aimed at). Neither is a sign-off limit, and the
-  base is now frozen.
+  base is frozen.
 - Two ideas tried and not kept: a placement region for the noise model
   (`runs/noise_fence.rst`), and placement estimates for the nets that the
   ECO rounds change (`runs/eco_estimate.rst`, `runs/eco_slew.rst`).
+- The reasons given for the six mutant survivors (`runs/mutants_second.rst`)
+  were written for revision A. Revision B draws the same six at the same
+  lines; that the reasons still hold there rests on reading them, not on a
+  proof (`runs/revb_bench.rst`).
+- `signoff run --release` was not run; release 1.0 rests on the full
+  sign-off run of both configurations in `release_10`.
+- `make signoff` rebuilds a stage only where its inputs' content changed. In
+  `release_10` the base's stages and revision B's layout were taken from
+  `release_full` by their content stamps; only revision B's patched copy was
+  made again. No single run has yet built both revisions from an empty
+  `build/` folder.
 
 `doc/integration.rst` holds the integration notes with the figures of
-`release_full`.
+`release_full` and `release_10`.
 
 Tools
 -----
@@ -139,13 +151,13 @@ Use
 | Command | What it does |
 |---|---|
 | `make signoff` | rebuilds both revisions to GDS where inputs changed (the base; revision B from `eco/` on it), writes both sets of hand-off views, runs `signoff run` on `signoff/tnr.toml` and `signoff/tnr_eco.toml`, and on each routed database the scan flush, the four-state check of its netlist and the floorplan check, and for revision B the change count; `make -j3 signoff` runs the base's sign-off while revision B and the views are built. With `SIGNOFF_RECORD=1` each run renews its rows of `runs/signoff.csv`. The last line is the summary of both revisions (`scripts/signoff.sh summary`) |
-| `make ci` | the test command: `signoff --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint and floorplan checks, the four-state check, the scan flush and `signoff --early` on the placed database |
+| `make ci` | the test command: `signoff --only lock,design,bench,coverage,mutants`, the same function checks on revision B's patched copy (`signoff/tnr_eco.toml`), the flow through placement with its constraint and floorplan checks, the four-state check, the scan flush and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/flow` |
 | `make cts`, `make global-route`, `make route` | clock tree; global route; detailed route, ECO repair, fill and GDS |
 | `make views`, `make views-revb` | the hand-off views of the base in `build/views` and of revision B in `build/views_revb` (`doc/integration.rst`, Hand-off views), checked and listed with their checksums; `VIEWS_PARASITICS=DIR` takes the base's SPEF from another extraction of the same layout |
 | `make power-sources` | regenerates `signoff/tnr.power.toml`, the IR-drop feed points at the ends of the TopMetal2 straps |
 | `scripts/sim.sh CASE...` | the top-level bench in Verilator outside sign-off |
-| `make eco-bench` | builds revision B in `build/eco/src` from the sources and `eco/*.patch`, regenerates its cases with the patched generator and runs each on the patched RTL. `scripts/eco_bench.sh --base-rtl CASE...` runs the base RTL against the same cases |
+| `make eco-bench` | builds revision B in `build/eco/src` from the sources and `eco/*.patch`, regenerates its cases with the patched generator, writes `build/eco/design.json` (the copy's paths named from the project's root, which `signoff/tnr_eco.toml` reads) and runs its twelve bench runs on the patched RTL. `scripts/eco_bench.sh --base-rtl CASE...` runs the patched bench with the base RTL on the named cases; `FIRST:SECOND` runs two cases in turn in one run |
 | `make eco-synth` | synthesizes the patched copy (`make eco-source` builds it alone) into `build/eco/orfs`, the netlist that revision B's equivalence proof compares with |
 | `make eco-route` | revision B in metal on the routed base `build/flow/6_final.odb` (`ECO_BASE=` names another): `flow/eco_revb.tcl` wires spare gates into the `issue_seed` cone and reroutes the touched nets, `scripts/eco_count.py` fails above 250 cells added, moved or resized, and the result and its GDS go to `build/flow_revb`. `make eco-timing` times the changed cone on the sign-off extraction; `signoff run signoff/tnr_eco.toml` judges the result |
 | `make four-state` | the four-state Icarus check of the synthesized netlist |
