@@ -99,11 +99,14 @@ $(REPORTS_DIR)/timing_%.txt: $(STAMP_DIR)/report
 place: $(RESULTS_DIR)/3_place.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/timing_$(mode).txt)
 
 # clock tree
+# CLOCK_PLAN picks release 1.0's tree or release 1.1's (flow/cts.tcl).
+CLOCK_PLAN ?= 1.0
+export CLOCK_PLAN
 CTS_INPUTS = $(RESULTS_DIR)/3_place.odb flow/common.tcl flow/macros.tcl flow/clock_lead.tcl flow/clock_trunk.tcl flow/cts.tcl $(SDC_FILE)
 STAGE_REPORT_INPUTS = flow/common.tcl flow/macros.tcl flow/clock_lead.tcl flow/stage_report.tcl $(SDC_FILE)
 
 $(STAMP_DIR)/cts: $(RESULTS_DIR)/3_place.odb FORCE
-	$(call stamp,$(CTS_INPUTS),MACRO_HALO)
+	$(call stamp,$(CTS_INPUTS),MACRO_HALO CLOCK_PLAN)
 
 $(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts
 	$(call run_openroad,flow/cts.tcl,4_cts)
@@ -355,8 +358,16 @@ $(ECO_RESULTS)/6_final.odb: $(STAMP_DIR)/eco_route
 
 $(eval $(call stream_gds,$(ECO_RESULTS)))
 
+# The cells that the change touched, antenna diodes included, must be the
+# [frozen] except list of signoff/tnr_eco.toml: a new base can give the
+# change other spares or diodes, and the list is then derived again.
+$(ECO_RESULTS)/eco_cells.txt: $(ECO_RESULTS)/6_final.odb FORCE
+	python3 scripts/eco_count.py $(ECO_BASE) $< --limit $(ECO_LIMIT) --changed $@.new \
+	  --frozen signoff/tnr_eco.toml | tee $(ECO_RESULTS)/logs/6_eco_cells.log
+	mv $@.new $@
+
 .PHONY: eco-route
-eco-route: $(ECO_RESULTS)/6_final.gds
+eco-route: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_cells.txt
 
 # timing of the changed cone on the sign-off command's extraction
 $(ECO_RESULTS)/reports/6_eco_timing.txt: RESULTS_DIR := $(ECO_RESULTS)

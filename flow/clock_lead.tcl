@@ -40,7 +40,7 @@ proc clock_net_registers {net} {
     foreach iterm [$current getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
@@ -132,7 +132,7 @@ proc clock_root {net} {
     if {$driver eq ""} { return ungated }
     set master [[$driver getMaster] getName]
     if {[string match sg13g2_slgcp_* $master]} { return [$driver getName] }
-    if {[string match clkbuf_macro_* [$driver getName]] || ![string match sg13g2_buf_* $master]} { return "" }
+    if {[string match clkbuf_macro_* [$driver getName]] || ![regexp {^sg13g2_(buf_|dlygate)} $master]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
 }

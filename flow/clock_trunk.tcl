@@ -68,7 +68,7 @@ dict for {region members} $sinks {
 # along the west edge, then east along each band to its tap. Every branch
 # has the same number of sg13g2_buf_16 stages, spaced evenly along its own
 # length, so that the taps differ only by the wire of their stages.
-set trunk_pitch 400.0
+set trunk_pitch [expr {$::env(CLOCK_PLAN) eq "1.0" ? 400.0 : 1000.0}]
 set spine_x [expr {($core_left + [tcl::mathfunc::min {*}$macro_west] - $halo) / 2}]
 set root_y [microns [[[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox] yMin]]
 set longest 0.0

@@ -37,17 +37,27 @@ foreach inst [$block getInsts] {
   }
 }
 lappend tree_nets [[[$block findBTerm clk_ring] getNet] getName]
+# In plan 1.1 a leaf is an sg13g2_buf_4, which drives six clock pins and
+# 60 um of wire at half the internal power of an sg13g2_buf_8, the levels
+# above are sg13g2_buf_8 where the builder took its root buffer,
+# sg13g2_buf_16, for most of them, and no dummy loads are added, since
+# they only balance.
+set plan $::env(CLOCK_PLAN)
+if {$plan ni {1.0 1.1}} { error "CLOCK_PLAN is '$plan'; expected 1.0 or 1.1" }
+set plan_options {}
+if {$plan eq "1.1"} { set plan_options {-sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load} }
 configure_cts_characterization -max_slew 0.2
 clock_tree_synthesis \
   -clk_nets [join $tree_nets] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_16 \
+  -root_buf [expr {$plan eq "1.0" ? "sg13g2_buf_16" : "sg13g2_buf_8"}] \
   -sink_clustering_enable \
   -sink_clustering_size 6 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 \
+  -distance_between_buffers [expr {$plan eq "1.0" ? 200 : 400}] \
   -repair_clock_nets \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}$plan_options
 
 # macro branch
 # One buffer at the port feeds a buffer for each macro row, and each of those
@@ -100,7 +110,10 @@ dict for {row leaves} $leaves_by_row {
     foreach iterm $pins { $iterm connect $leaf_net }
   }
 }
-repair_clock_nets -max_wire_length 500
+# Plan 1.1 spaces the trunk's and the macro branch's buffers by 1000 um
+# rather than 500, since an sg13g2_buf_16 drives that much wire in about
+# 0.2 ns at slow, where two stages at 500 um take 0.3 ns.
+repair_clock_nets -max_wire_length [expr {$plan eq "1.0" ? 500 : 1000}]
 
 # band 2 leaves
 # A band 2 leaf over six is split by a copy of its buffer on the same parent,
@@ -159,6 +172,25 @@ foreach leaf [band2_leaves] {
   incr split_count
 }
 puts "$split_count band 2 clock leaves split"
+
+# With buffers 400 um apart, the builder can give a tree's first level
+# more loads than the Liberty limit of 8 (16 seen on u_filter's step
+# clock). Such a net is split in the same way.
+if {$plan eq "1.1"} {
+  set wide_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [llength [lsearch -all -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]]
+    if {$loads <= 8} continue
+    set driver [lsearch -inline -all -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""} }] ""]
+    if {![string match sg13g2_buf_* [[[lindex $driver 0] getMaster] getName]]} continue
+    while {[llength [lsearch -all -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]] > 8} {
+      split_clock_net $net
+      incr wide_count
+    }
+  }
+  puts "$wide_count clock nets over 8 loads split"
+}
 
 # far clock loads
 # Where a gate's registers lie on both sides of a macro, the builder can
@@ -387,6 +419,66 @@ set padded [dict create]
 set steps [dict create]
 set added [dict create]
 set macro_latest [expr {[mean_clock_arrival clk_core slow] - [macro_clock_lead]}]
+# The macro branch's long wires are estimated here with the platform's
+# clock wire resistance, and routed on Metal4 and Metal5 they arrive
+# earlier: in release 1.0 the lead read 1.373 ns at this stage and 1.696 ns
+# on the extracted layout. Plan 1.1 therefore asks for 1.0 ns here, which
+# should give about 1.3 ns at sign-off, inside the plan's 1.1 to 1.6 ns.
+set macro_margin [expr {$plan eq "1.0" ? 1.25 : 1.0}]
+
+# group means, with each tap at the latest group in its tree:
+# {means top nested groups}
+proc balance_levels {} {
+  set means [dict map {name figures} [group_latencies slow] { lindex $figures 1 }]
+  set groups [clock_groups]
+  set top [dict create]
+  set nested [dict create]
+  dict for {name mean} $means {
+    set parent [lindex [dict get $groups $name] 3]
+    if {$parent eq ""} { set parent $name } else { dict set nested $name $mean }
+    dict set top $parent [expr {[dict exists $top $parent] ? max([dict get $top $parent], $mean) : $mean}]
+  }
+  return [list $means $top $nested $groups]
+}
+
+# coarse padding
+# In plan 1.1 most of a group's gap is first taken up by delay cells, of
+# which an sg13g2_dlygate4sd3_1 gives about 0.68 ns at slow for 4.5 uW at
+# typical, where sg13g2_buf_16 steps need 76 uW and sg13g2_buf_2 steps
+# 8.4 uW for the same delay; an sg13g2_dlygate4sd1_1 then takes 0.30 ns
+# steps for 2.7 uW. At least 0.2 ns is left for the buffer steps below,
+# which set the balance. Taps and trunk gates go first, since they move the
+# gates inside their trees.
+set coarse_cells 0
+if {$plan eq "1.1"} {
+  estimate_parasitics -placement
+  lassign [balance_levels] means top nested groups
+  set coarse_target [expr {max([tcl::mathfunc::max {*}[dict values $means]], $macro_latest + $macro_margin)}]
+  set deepest [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9]
+  puts "deepest groups before padding: [join [lmap {name mean} $deepest { format {%s %.3f} $name $mean }] {, }]"
+  puts [format "latest macro clock pin %.3f ns" $macro_latest]
+  foreach phase {top nested} {
+    if {$phase eq "nested"} {
+      estimate_parasitics -placement
+      lassign [balance_levels] means top nested groups
+    }
+    dict for {name mean} [set $phase] {
+      set gap [expr {$coarse_target - $mean}]
+      set long [expr {max(0, int(floor(($gap - 0.2) / 0.68)))}]
+      set short [expr {max(0, int(floor(($gap - 0.2 - 0.68 * $long) / 0.30)))}]
+      if {!$long && !$short} continue
+      # A tap's chain ends in an sg13g2_buf_8, so that the delay cells'
+      # load stays the same when buffer steps are added behind it; the
+      # first step would otherwise speed them up and be measured short.
+      lassign [dict get $groups $name] inst pin
+      if {$phase eq "top"} { pad_ahead $inst $pin 1 sg13g2_buf_8 }
+      if {$short} { pad_ahead $inst $pin $short sg13g2_dlygate4sd1_1 }
+      if {$long} { pad_ahead $inst $pin $long sg13g2_dlygate4sd3_1 }
+      incr coarse_cells [expr {$long + $short}]
+    }
+  }
+  puts [format "coarse padding: %d delay cells, target %.3f ns" $coarse_cells $coarse_target]
+}
 # A tap delays every gate in its tree too, so the taps and the gates on the
 # trunk are balanced first, each tap by the latest group in its tree, and the
 # gates inside the trees after that. A group's first buffer gives its step,
@@ -397,7 +489,9 @@ for {set pass 1} {$pass <= 16} {incr pass} {
   estimate_parasitics -placement
   set means [dict map {name figures} [group_latencies slow] { lindex $figures 1 }]
   if {$pass == 1} {
-    set target [expr {max([tcl::mathfunc::max {*}[dict values $means]], $macro_latest + 1.25)}]
+    set target [expr {max([tcl::mathfunc::max {*}[dict values $means]], $macro_latest + $macro_margin)}]
+    set deepest [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9]
+    puts "deepest groups: [join [lmap {name mean} $deepest { format {%s %.3f} $name $mean }] {, }]"
   }
   puts [format "pass %d: target %.3f ns, group means %.3f to %.3f ns" $pass $target \
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
@@ -424,9 +518,12 @@ for {set pass 1} {$pass <= 16} {incr pass} {
       set count [expr {$target - $mean > 0.1 ? 1 : 0}]
     }
     if {$count < 1} continue
-    # gates inside a tree take small buffers, which do not load the leaf
+    # gates inside a tree take small buffers, which do not load the leaf;
+    # in plan 1.1 a tap's steps are sg13g2_buf_8, since a step drives only
+    # the next one or the tap
     lassign [dict get $groups $name] inst pin
-    pad_ahead $inst $pin $count [expr {[dict exists $nested $name] ? "sg13g2_buf_2" : "sg13g2_buf_16"}]
+    set master [expr {[dict exists $nested $name] ? "sg13g2_buf_2" : ($plan eq "1.1" ? "sg13g2_buf_8" : "sg13g2_buf_16")}]
+    pad_ahead $inst $pin $count $master
     dict set added $name $count
     dict incr padded $name $count
   }
@@ -441,7 +538,7 @@ set pad_step [expr {[llength $step_values] ? [tcl::mathop::+ {*}$step_values] / 
 puts [format "%d padding buffers in %d groups, %.3f ns a buffer at slow on average" $::pad_count [dict size $padded] $pad_step]
 
 set lead [macro_clock_lead]
-set macro_pad [expr {$lead > 1.6 ? int(round(($lead - 1.35) / $pad_step)) : 0}]
+set macro_pad [expr {$lead > $macro_margin + 0.35 ? int(round(($lead - $macro_margin - 0.1) / $pad_step)) : 0}]
 if {$macro_pad > 0} {
   pad_ahead [$block findInst clkbuf_macro_root] A $macro_pad sg13g2_buf_16
   estimate_parasitics -placement
@@ -475,9 +572,10 @@ foreach corner {slow fast} {
 }
 set lead [macro_clock_lead]
 puts [format "clock fanout %d, band 2 leaf fanout %d, macro clock lead %.3f ns" $worst_fanout $band2_worst $lead]
-if {$worst_fanout > 8 || $band2_worst > 6 || $lead < 1.1} { write_stage 4_cts_failed }
+set lead_floor [expr {$macro_margin - 0.15}]
+if {$worst_fanout > 8 || $band2_worst > 6 || $lead < $lead_floor} { write_stage 4_cts_failed }
 if {$worst_fanout > 8} { error "a clock net drives $worst_fanout loads, over the limit of 8" }
 if {$band2_worst > 6} { error "a band 2 clock leaf drives $band2_worst loads, over 6" }
-if {$lead < 1.1} { error [format "macros lead the register mean by %.3f ns, under 1.1 ns" $lead] }
+if {$lead < $lead_floor} { error [format "macros lead the register mean by %.3f ns, under %.2f ns" $lead $lead_floor] }
 
 write_stage 4_cts

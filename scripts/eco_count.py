@@ -1,6 +1,7 @@
 import argparse
 import os
 import sys
+import tomllib
 
 # Under plain python3 the script runs itself again inside OpenROAD, which
 # provides the odb module.
@@ -23,7 +24,9 @@ def cells(path):
     odb.read_db(database, path)
     found = {}
     for inst in database.getChip().getBlock().getInsts():
-        found[inst.getName()] = (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient())
+        pins = tuple(sorted((iterm.getMTerm().getName(), iterm.getNet().getName() if iterm.getNet() else "")
+                            for iterm in inst.getITerms() if not iterm.getSigType() in ("POWER", "GROUND")))
+        found[inst.getName()] = (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient(), pins)
     return found
 
 
@@ -31,6 +34,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("base")
 parser.add_argument("eco")
 parser.add_argument("--limit", type=int, default=250)
+parser.add_argument("--changed", help="file to write the changed cells to")
+parser.add_argument("--frozen", help="sign-off configuration whose [frozen] except list must name exactly the changed cells")
 args = parser.parse_args(sys.argv[1:])
 
 base = cells(args.base)
@@ -39,13 +44,41 @@ added = [name for name in eco if name not in base]
 removed = [name for name in base if name not in eco]
 kept = [name for name in base if name in eco]
 resized = [name for name in kept if base[name][0] != eco[name][0]]
-moved = [name for name in kept if base[name][1:] != eco[name][1:]]
+moved = [name for name in kept if base[name][1:3] != eco[name][1:3]]
+rewired = [name for name in kept if base[name][3] != eco[name][3] and name not in resized]
 total = len(added) + len(moved) + len(resized)
 
 print(f"eco_count: {len(added)} added, {len(moved)} moved, {len(resized)} resized, {len(removed)} removed")
-for label, names in (("added", added), ("moved", moved), ("resized", resized), ("removed", removed)):
+print(f"eco_count: {len(rewired)} cells with a changed connection")
+for label, names in (("added", added), ("moved", moved), ("resized", resized), ("removed", removed), ("rewired", rewired)):
     for name in sorted(names)[:20]:
         print(f"  {label} {name}")
+# Every changed cell, antenna diodes included, must stand in the [frozen]
+# except list, which is committed: a new base can give the change other
+# spare cells or diodes.
+changed = sorted(set(added) | set(moved) | set(resized) | set(removed) | set(rewired))
+if args.changed:
+    with open(args.changed, "w") as out:
+        out.write("".join(f"{name}\n" for name in changed))
+if args.frozen:
+    try:
+        with open(args.frozen, "rb") as file:
+            listed = tomllib.load(file)["frozen"]["except"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        print(f"eco_count: FAIL, cannot read the [frozen] except list of {args.frozen}: {error!r}")
+        sys.exit(1)
+    # the configuration names hierarchy with dots
+    plain = {name.replace("\\", "").replace("/", ".") for name in changed}
+    missing = sorted(plain - set(listed))
+    extra = sorted(set(listed) - plain)
+    for name in missing:
+        print(f"  changed but not listed {name}")
+    for name in extra:
+        print(f"  listed but not changed {name}")
+    if missing or extra:
+        print(f"eco_count: FAIL, the changed cells differ from the except list of {args.frozen}")
+        sys.exit(1)
+    print(f"eco_count: the {len(changed)} changed cells are the except list of {args.frozen}")
 if total > args.limit:
     print(f"eco_count: FAIL, {total} cells added, moved or resized, over the limit of {args.limit}")
     sys.exit(1)
