@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row gives a failing
 case, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows R10 to R14 come from a second reading of the
-plan. Bench runs are named by their case in ``tests/cases``.
+plan, and rows P1 to P5 from the review of release 1.1's clock power plan. Bench runs are named by their case in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +136,59 @@ plan. Bench runs are named by their case in ``tests/cases``.
      - ``merge_patterns`` run (noise pixel in rows 0 and 15). A region that
        carries several provisional labels inside one block can still lose
        the vote; this is listed as a known limit.
+   * - P1
+     - The balance pads every group up to the later of the latest group
+       mean and the latest macro clock pin plus 1.25 ns. The latest macro
+       pin arrives at 1.955 ns at slow in release 1.0, so however shallow
+       the register trees become, padding brings every group back to about
+       3.2 ns and returns the power that it was meant to save.
+     - serious
+     - The macro branch is part of the clock plan, and the margin over the
+       latest macro pin is set for the lead on the extracted layout (1.1
+       to 1.6 ns), not for the tree stage's estimate.
+     - The tree stage's report of group latencies and macro lead at slow
+       (``runs/clock_11.rst``)
+   * - P2
+     - The power figure follows the mode, corner and window of the
+       ``[power]`` table in ``signoff/tnr.power.toml``. The slow corner
+       reads about 43 mW with no layout change, and so does a window over
+       blanking.
+     - serious
+     - ``signoff/tnr.power.toml`` is locked with the testbench and the
+       workload case; the table keeps its default mode, corner and window,
+       and a goal holds ``workload_ns`` at 308,476.56 ns.
+     - The lock check in CI; the ``workload_ns`` goal in the release run
+   * - P3
+     - The ``record`` check allows 2% of drift from ``runs/signoff.csv``, so
+       a run 10% lower fails it unless the file is renewed, and a power goal
+       added early fails every full run of the release 1.0 plan.
+     - moderate
+     - The goals and the renewed ``runs/signoff.csv`` land in the commit
+       that makes the new plan the default. Candidates are judged with
+       ``--only`` runs until then. A missed target stands in
+       ``signoff/pending``, so that ``--release`` fails on it.
+     - The release run with ``SIGNOFF_RECORD``, then ``--release``
+   * - P4
+     - The power table charges a net's switching to its driver, so the
+       leaves' 7.23 mW hold the charging of six clock pins and their wire,
+       which stays. About 4.3 mW is the leaves' own internal power, and
+       ``sg13g2_buf_4`` leaves give back about 2.6 mW, not 7.
+     - moderate
+     - ``scripts/power_breakdown.py`` splits each class into internal power
+       and the switching of the nets that it drives, and the plan budgets
+       the 5.34 mW by class before the first full run.
+     - Breakdown of release 1.0 and of each candidate
+       (``runs/power_10.rst``, ``runs/clock_11.rst``)
+   * - P5
+     - Revision B's ``[frozen]`` except list names spare group 0's two gates
+       and the ``issue_seed`` mux of the release 1.0 base. On a new placement
+       another spare group can be nearer, or a rerouted net can need an
+       antenna diode, and ``frozen`` then fails though the change is within
+       its 250-cell budget.
+     - moderate
+     - ``make eco-route`` writes the cells that the change touched, diodes
+       included, to ``build/flow_revb/eco_cells.txt`` and stops when they
+       differ from the committed list; the list is derived again in the
+       commit that changes the base.
+     - ``eco_count`` on the release 1.0 pair, and on
+       ``tests/cases/eco_count/wrong_except.toml``, where it fails

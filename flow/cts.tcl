@@ -467,13 +467,15 @@ if {$plan eq "1.1"} {
       set long [expr {max(0, int(floor(($gap - 0.2) / 0.68)))}]
       set short [expr {max(0, int(floor(($gap - 0.2 - 0.68 * $long) / 0.30)))}]
       if {!$long && !$short} continue
-      # A tap's chain ends in an sg13g2_buf_8, so that the delay cells'
-      # load stays the same when buffer steps are added behind it; the
-      # first step would otherwise speed them up and be measured short.
+      # Each call goes in next to the pin. A tap's chain ends in an
+      # sg13g2_buf_8, so that the delay cells' load stays the same when the
+      # buffer steps below are added behind it: with a delay cell next to
+      # the tap, the first step sped it up and was measured as 0.04 ns for
+      # 0.13 ns, and the tap went 0.35 ns past the target.
       lassign [dict get $groups $name] inst pin
-      if {$phase eq "top"} { pad_ahead $inst $pin 1 sg13g2_buf_8 }
-      if {$short} { pad_ahead $inst $pin $short sg13g2_dlygate4sd1_1 }
       if {$long} { pad_ahead $inst $pin $long sg13g2_dlygate4sd3_1 }
+      if {$short} { pad_ahead $inst $pin $short sg13g2_dlygate4sd1_1 }
+      if {$phase eq "top"} { pad_ahead $inst $pin 1 sg13g2_buf_8 }
       incr coarse_cells [expr {$long + $short}]
     }
   }
@@ -523,6 +525,7 @@ for {set pass 1} {$pass <= 16} {incr pass} {
     # the next one or the tap
     lassign [dict get $groups $name] inst pin
     set master [expr {[dict exists $nested $name] ? "sg13g2_buf_2" : ($plan eq "1.1" ? "sg13g2_buf_8" : "sg13g2_buf_16")}]
+    puts [format "  pass %d %s mean %.3f step %s count %d %s" $pass $name $mean [expr {[dict exists $steps $name] ? [format %.3f [dict get $steps $name]] : "-"}] $count $master]
     pad_ahead $inst $pin $count $master
     dict set added $name $count
     dict incr padded $name $count
