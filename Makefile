@@ -386,6 +386,20 @@ $(ECO_RESULTS)/reports/6_eco_timing.txt: $(ECO_RESULTS)/6_final.odb flow/eco_rev
 .PHONY: eco-timing
 eco-timing: $(ECO_RESULTS)/reports/6_eco_timing.txt
 
+# power
+# The tree stage's estimate reads the workload's activity from a sign-off
+# run; the breakdown reads a sign-off run's power table and extraction.
+TREE_POWER_ACTIVITY ?= build/signoff/tnr/activity/activity.tcl
+POWER_RUN ?= build/signoff/tnr
+
+.PHONY: tree-power power-breakdown
+tree-power: $(RESULTS_DIR)/4_cts.odb
+	$(call run_openroad,flow/tree_power.tcl,4_tree_power,TREE_POWER_ODB=$< TREE_POWER_ACTIVITY=$(TREE_POWER_ACTIVITY))
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) --out $(POWER_RUN)/power_breakdown.tsv
+	column -t -s$$'\t' $(POWER_RUN)/power_breakdown.tsv
+
 # integration
 .PHONY: ci
 ci:

@@ -384,40 +384,76 @@ Clocking
 a fanout of eight, clock-pin slew at 150 ps or less at the typical corner, and
 the macro clock pins on their own early branch, 1.1 to 1.6 ns ahead of the
 register mean at the slow corner, so that macro input hold is met and the
-read path keeps about 2 ns.
+read path keeps about 2 ns. The register mean should stay under 3.0 ns at
+slow. ``flow/cts.tcl`` holds two plans, chosen by ``CLOCK_PLAN``: release
+1.0's and release 1.1's. This section describes plan 1.1 and then how plan
+1.0 differs.
 
 The register clock is distributed by a trunk. A root buffer beside the pin
 drives one branch for each logic region that holds ``clk_core`` sinks: the
 south band, band 1, the register file's west end of row 3, and band 2. Each
 branch runs in the macro-free column along the west edge and then east along
 its band to a tap at the centroid of the region's sinks, through the same
-number of ``sg13g2_buf_16`` stages, at most 400 um apart. Trunk nets keep the default routing rule, since
-with twice the width and spacing the ECO's routing left them open. The tree builder works from
-each tap. A clock gate with more than 64 registers hangs on the trunk beside
-its tap, so that its own tree starts where the band's tree does. The taps and
-these gates are then delayed by buffers ahead of them until the mean register
-latency below each of them is the same at the slow corner, at least the
-latest macro clock pin plus 1.25 ns. The clock gates inside a tap's tree
-follow with small buffers of their own, and so do a tap's own registers,
-which the builder hangs on a buffer of their own wherever the tap's tree also
-holds clock gates. The stream port registers in the south band therefore sit
-on the register mean. Where a gate's registers lie on both sides of a
-macro, the builder can drive a register from 500 um away across it, so
-every register or gate more than 300 um from its tree buffer gets a buffer
-of its own beside it before the balance. Such a buffer still hangs on the
-long wire, which loads the driver and slows its near registers, so the
-loads more than 300 um away move behind a further buffer placed beside the
-driver wherever registers or gates sit nearer. The tree stage judges latency
-and slew on placement estimates only, so each ECO round checks both again
-on the extracted layout. A port register more than 0.3 ns off the register
-mean at the slow corner moves to the leaf of the same gate's tree (or of
-the ungated tree) within 100 um whose buffer arrives nearest the mean, and
-a tree buffer whose register or gate pins see more than 0.2 ns of slew at
-the slow corner is sized up one step. That limit lies at 110 to 150 ps at
-the typical corner on this tree. ``clk_ring`` drives only the ring node, the
-register crossing and their synchronizers. Scan uses mux-D flops in eight
-chains on ``clk_core`` and one on ``clk_ring``; no chain mixes clocks or ends
-on a synchronizer's first stage. A chain's last register times its scan
-output, so it is one clocked straight from the clock port wherever the
-chain holds one, since those hang on a balanced tap rather than inside a
-clock gate's tree.
+number of ``sg13g2_buf_16`` stages, at most 1000 um apart. An
+``sg13g2_buf_16`` drives that much wire in about 0.2 ns at slow, where two
+stages 500 um apart take 0.3 ns, so the trunk has 13 buffers. Trunk nets keep
+the default routing rule, since with twice the width and spacing the ECO's
+routing left them open. A clock gate with more than 64 registers hangs on the
+trunk beside its tap, so that its own tree starts where the band's tree does.
+
+The tree builder works from each tap and each gate. Registers are clustered by
+six within 60 um under an ``sg13g2_buf_4`` leaf; band 2's leaves keep six
+loads or fewer, so that the ECO's new registers can join them. The levels
+above are ``sg13g2_buf_8``, with buffers at most 400 um of wire apart, and no
+dummy loads are added. A net over eight loads is split by a copy of its
+driver. Where a gate's registers lie on both sides of a macro, the builder
+can drive a register from 500 um away across it, so every register or gate
+more than 300 um from its tree buffer gets a buffer of its own beside it, and
+the loads more than 300 um away move behind a further buffer beside the
+driver wherever registers or gates sit nearer.
+
+The taps and the gates on the trunk are then delayed until the mean register
+latency below each of them is the same at slow, and the gates inside a tap's
+tree follow, so the stream port registers in the south band sit on the
+register mean. The target is the later of the deepest group's mean and the
+latest macro clock pin plus 1.0 ns. The long macro branch is estimated here
+with the platform's clock wire resistance, four times that of Metal4 and
+Metal5 where it is routed, and release 1.0's lead read 1.29 ns at this stage
+against 1.70 ns signed off; 1.0 ns here is meant to give about 1.4 ns. Most of
+each gap is taken up by delay cells (``sg13g2_dlygate4sd3_1`` for 0.68 ns,
+``sg13g2_dlygate4sd1_1`` for 0.30 ns), which cost 4.5 and 2.7 uW at typical
+where ``sg13g2_buf_16`` steps cost 76 uW and ``sg13g2_buf_2`` steps 8.4 uW for
+0.68 ns. The last 0.2 to 0.5 ns is set in measured steps of one
+``sg13g2_buf_8`` ahead of a tap or trunk gate, or one ``sg13g2_buf_2`` ahead of
+a gate inside a tree. A tap's delay cells sit ahead of a fixed
+``sg13g2_buf_8``, so that the steps added behind it do not change their load.
+
+The tree stage judges latency and slew on placement estimates only, so each
+ECO round checks both again on the extracted layout. A port register more
+than 0.3 ns off the register mean at the slow corner moves to the leaf of the
+same gate's tree (or of the ungated tree) within 100 um whose buffer arrives
+nearest the mean, and a tree buffer whose register or gate pins see more than
+0.2 ns of slew at the slow corner is sized up one step. That limit lies at 110
+to 150 ps at the typical corner on this tree.
+
+The plan was derived from release 1.0's power by class (``runs/power_10.rst``).
+Of that tree's 19.36 mW, the ``sg13g2_buf_8`` leaves took 4.2 mW of internal
+power, the builder's ``sg13g2_buf_16`` upper levels 1.8 mW, the balance padding
+2.5 mW (92 ``sg13g2_buf_16`` and 540 ``sg13g2_buf_2``), the trunk and its
+repair buffers 1.3 mW, and the dummy loads 0.5 mW. The switching of the clock
+pins and wires stays whatever drives them. The budget of 7.2 mW for these
+classes, against a target of 5.34 mW, and the candidates that led to this
+plan are in ``runs/power_10.rst`` and ``runs/clock_11.rst``.
+
+Plan 1.0 spaces the trunk's stages 400 um apart and the clock repair buffers
+500 um, uses ``sg13g2_buf_8`` leaves, the builder's ``sg13g2_buf_16`` upper
+levels with buffers 200 um apart and its dummy loads, pads with
+``sg13g2_buf_16`` ahead of taps and ``sg13g2_buf_2`` ahead of gates, and sets
+the target at the latest macro pin plus 1.25 ns.
+
+``clk_ring`` drives only the ring node, the register crossing and their
+synchronizers. Scan uses mux-D flops in eight chains on ``clk_core`` and one
+on ``clk_ring``; no chain mixes clocks or ends on a synchronizer's first
+stage. A chain's last register times its scan output, so it is one clocked
+straight from the clock port wherever the chain holds one, since those hang
+on a balanced tap rather than inside a clock gate's tree.
