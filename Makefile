@@ -146,9 +146,12 @@ $(STAMP_DIR)/route: $(RESULTS_DIR)/5_1_grt.odb FORCE
 $(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route
 	$(call run_openroad,flow/route.tcl,5_route)
 
-# repair on the extracted layout in two rounds, then a round that mends
+# repair on the extracted layout in three rounds, then a round that mends
 # slew alone, and fill. Each round reads the sign-off command's extraction
-# of its input; $(3) is its script.
+# of its input; $(3) is its script. A round's repair_design times its new
+# buffers' nets without parasitics, so the next round checks them on the
+# extraction: in run clock11_c8 the second round's fanout buffers on the
+# ring crossing left setup 0.609 ns short, which the third round repairs.
 define eco_round
 $(STAMP_DIR)/eco_$(2): $(RESULTS_DIR)/$(1).odb FORCE
 	$$(call stamp,$(RESULTS_DIR)/$(1).odb flow/common.tcl flow/clock_lead.tcl flow/$(3).tcl $(SDC_FILE),ROUTE_SETTINGS)
@@ -163,7 +166,8 @@ $(RESULTS_DIR)/$(2).odb: $(STAMP_DIR)/eco_$(2)
 endef
 $(eval $(call eco_round,5_route,6_1_eco,eco))
 $(eval $(call eco_round,6_1_eco,6_2_eco,eco))
-$(eval $(call eco_round,6_2_eco,6_final,eco_slew))
+$(eval $(call eco_round,6_2_eco,6_3_eco,eco))
+$(eval $(call eco_round,6_3_eco,6_final,eco_slew))
 
 $(STAMP_DIR)/report_6_final: $(RESULTS_DIR)/6_final.odb FORCE
 	$(call stamp,$(RESULTS_DIR)/6_final.odb $(STAGE_REPORT_INPUTS),MODES)

@@ -51,3 +51,14 @@ reason = "four-phase request and acknowledge of the register crossing, and the c
 scheme = "qualified"
 from = ["u_regfile.u_ring_node.hold_*", "u_regfile.u_ring_node.request_data*", "u_regfile.result_*"]
 reason = "address, data and result held stable while the synchronized request or acknowledge is high"
+
+# release 1.1: 10% under release 1.0's 52.94 mW (run release_10) on the same
+# workload, mode, corner and window
+[[goal]]
+figure = "power_mw"
+max = 47.6
+
+[[goal]]
+figure = "workload_ns"
+min = 308476
+max = 308477
