@@ -23,7 +23,10 @@ if {$stage eq "4_cts"} {
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef $::env(RESULTS_DIR)/$stage.spef
+  # one file a mode: make runs both modes' reports side by side, and with
+  # one shared file a report read it while the other wrote it (STA-1670 in
+  # run clock11_c8)
+  set spef $::env(RESULTS_DIR)/${stage}_$mode.spef
   write_spef $spef
   foreach corner {slow fast typical} { read_spef -corner $corner $spef }
 }

@@ -153,7 +153,7 @@ def read_instances(path):
 
 
 def is_buffer(cell):
-    return re.match(r"sg13g2_(buf|inv)_", cell) is not None
+    return re.match(r"sg13g2_(buf_|inv_|dlygate)", cell) is not None
 
 
 def is_register(cell):
