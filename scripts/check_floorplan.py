@@ -77,7 +77,7 @@ def macro_key(inst, table):
 
 
 def clock_source(net, memo):
-    """The clock port behind a clock net, through buffers, inverters and gates."""
+    """The clock port behind a clock net, through buffers, inverters, delay cells and gates."""
     if net is None:
         return None
     name = net.getName()
@@ -93,7 +93,7 @@ def clock_source(net, memo):
                 continue
             inst = iterm.getInst()
             cell = inst.getMaster().getName()
-            if re.match(r"sg13g2_(buf|inv|clkbuf|clkinv)", cell):
+            if re.match(r"sg13g2_(buf|inv|clkbuf|clkinv|dlygate)", cell):
                 source = clock_source(inst.findITerm("A").getNet(), memo)
             elif re.match(r"sg13g2_s?lgcp", cell):
                 source = clock_source(inst.findITerm("CLK").getNet(), memo)
