@@ -99,8 +99,8 @@ $(REPORTS_DIR)/timing_%.txt: $(STAMP_DIR)/report
 place: $(RESULTS_DIR)/3_place.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/timing_$(mode).txt)
 
 # clock tree
-# CLOCK_PLAN picks release 1.0's tree or release 1.1's (flow/cts.tcl).
-CLOCK_PLAN ?= 1.0
+# CLOCK_PLAN picks release 1.1's tree or release 1.0's (flow/cts.tcl).
+CLOCK_PLAN ?= 1.1
 export CLOCK_PLAN
 CTS_INPUTS = $(RESULTS_DIR)/3_place.odb flow/common.tcl flow/macros.tcl flow/clock_lead.tcl flow/clock_trunk.tcl flow/cts.tcl $(SDC_FILE)
 STAGE_REPORT_INPUTS = flow/common.tcl flow/macros.tcl flow/clock_lead.tcl flow/stage_report.tcl $(SDC_FILE)

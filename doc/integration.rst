@@ -9,12 +9,14 @@ resets on the west edge. The east edge carries no signal pin. Supply enters on
 TopMetal2 straps that run the full width of the die.
 
 Ports, registers and cycle timing are specified in ``doc/interface.rst`` and
-the function in ``doc/plan.rst``. Figures from a layout come from the release
-run ``release_full`` of commit ``09a329c`` (``runs/release_full.rst``), whose
-sign-off verdict for the base is SIGNOFF PASS, unless a table says otherwise.
-Release 1.0 is ``release_10`` of commit ``1a0b79b`` (``runs/release_10.rst``),
-which signed off the same two layouts with the same figures and gives
-SIGNOFF PASS for both revisions.
+the function in ``doc/plan.rst``. Figures from a layout come from run
+``clock11_c8`` of commit ``6395dfd`` (``runs/clock11_c8.rst``), release 1.1,
+whose sign-off verdict is SIGNOFF PASS for both revisions, unless a table
+says otherwise. Release 1.1 changes only the clock tree and what follows it
+in the flow; the netlist, outline, pins and macro placement are release
+1.0's. Release 1.0 is ``release_10`` of commit ``1a0b79b``
+(``runs/release_10.rst``), with the layouts of ``release_full``
+(``runs/release_full.rst``).
 Figures that rest on the kit's SRAM views (abstract LEF, Liberty models,
 black boxes in LVS) are estimates for the macros' insides and are marked so.
 
@@ -151,13 +153,15 @@ synchronizers and is bounded to 9.52 ns inside the block, with no hold check.
 Timing uses derates of 5% early and late on cells and nets.
 
 The block's clock trees are built and balanced inside it. In
-``release_full`` the mean ``clk_core`` arrival at the registers was 3.651 ns
-after the pin at the slow corner, 2.306 ns at typical and 1.567 ns at fast,
-and the mean ``clk_ring`` arrival 0.524, 0.338 and 0.234 ns. The SRAM clock
-pins ran 1.696 ns ahead of the register mean at slow (flow's report). The
-registers on port paths arrived within 0.288 ns of the mean at slow, 0.189
-ns at typical and 0.134 ns at fast (364 registers, bound 0.5 ns), and
-clock-pin slew reached 115.9 ps at typical (bound 150 ps).
+``clock11_c8`` the mean ``clk_core`` arrival at the registers was 3.076
+ns after the pin at the slow corner, 1.939 ns at typical and 1.301
+ns at fast, and the mean ``clk_ring`` arrival 0.511, 0.320 and
+0.209 ns (release 1.0: 3.651, 2.306 and 1.567 ns for ``clk_core``).
+The SRAM clock pins ran 1.525 ns ahead of the register mean at slow (flow's
+report). The registers on port paths arrived within 0.395, 0.210 and 0.121 ns of the mean at
+slow, typical and fast (364 registers, bound 0.5 ns), and clock-pin slew
+reached 116.1 ps at typical (bound 150 ps). The Liberty views carry the
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 Resets
 ------
@@ -276,13 +280,13 @@ lies at the middle of a strap, 1.69 mm from either feed.
      - Static IR drop (estimate)
      - Limit
    * - ``VDD``
-     - 0.249% of the supply
+     - 0.197% of the supply
      - 3%
    * - ``VSS``
-     - 0.247% of the supply
+     - 0.208% of the supply
      - 3%
 
-The drop is that of ``release_full``'s base at 52.94 mW (see Power). The chip's own
+The drop is that of ``clock11_c8``'s base at 45.36 mW (see Power). The chip's own
 drop up to the strap ends adds to these figures.
 
 Keep-outs and halos
@@ -389,7 +393,7 @@ In shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns.
 bypassing their synchronizers. Both are 0 in functional use. In test they
 may change only while ``clk_core`` is stopped, or at least four ``clk_core``
 periods (38.08 ns) before its next active edge. The scan flush of
-``release_full``'s routed base netlist shifted 2,629 bits through all nine
+``clock11_c8``'s routed base netlist shifted 2,629 bits through all nine
 chains and compared every scan output.
 
 Power
@@ -402,8 +406,11 @@ Power
      - Value
      - Run
    * - Power on the workload (estimate)
-     - 52.94 mW (internal 41.95, switching 10.97, leakage 0.02; clock
-       network 19.36, SRAMs 14.84)
+     - 45.36 mW (internal 35.83, switching 9.51, leakage
+       0.02; clock network 11.88, SRAMs 14.84)
+     - ``clock11_c8``, base
+   * - Power on the workload, release 1.0 (estimate)
+     - 52.94 mW (clock network 19.36)
      - ``release_full``, base
 
 The figure is the sign-off command's power check on the routed netlist with
@@ -559,3 +566,10 @@ sign-off command (``runs/release_full.rst``). With that mended (commit
 bench runs every case of revision A and the new case ``mask_seed`` against
 the patched model, on RTL and on both netlists, and its netlist is proved
 equal to the patched RTL.
+
+For release 1.1 revision B was built again by ``make eco-route`` on the new
+base in ``clock11_c8``. It rewired the same three cells, added, moved or
+resized none, and ``scripts/eco_count.py`` found the changed cells equal to
+the ``[frozen]`` except list. Its verdict there is SIGNOFF PASS, with setup
++0.269 ns and hold +0.006 ns, and 45.36 mW mW on the
+workload.

@@ -419,8 +419,9 @@ register mean. The target is the later of the deepest group's mean and the
 latest macro clock pin plus 1.0 ns. The long macro branch is estimated here
 with the platform's clock wire resistance, four times that of Metal4 and
 Metal5 where it is routed, and release 1.0's lead read 1.29 ns at this stage
-against 1.70 ns signed off; 1.0 ns here is meant to give about 1.4 ns. Most of
-each gap is taken up by delay cells (``sg13g2_dlygate4sd3_1`` for 0.68 ns,
+against 1.70 ns on the routed layout. In release 1.1 the lead read 1.073 ns
+at this stage and 1.525 ns on the routed layout. Most of each gap is taken
+up by delay cells (``sg13g2_dlygate4sd3_1`` for 0.68 ns,
 ``sg13g2_dlygate4sd1_1`` for 0.30 ns), which cost 4.5 and 2.7 uW at typical
 where ``sg13g2_buf_16`` steps cost 76 uW and ``sg13g2_buf_2`` steps 8.4 uW for
 0.68 ns. The last 0.2 to 0.5 ns is set in measured steps of one

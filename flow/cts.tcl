@@ -421,9 +421,10 @@ set added [dict create]
 set macro_latest [expr {[mean_clock_arrival clk_core slow] - [macro_clock_lead]}]
 # The macro branch's long wires are estimated here with the platform's
 # clock wire resistance, and routed on Metal4 and Metal5 they arrive
-# earlier: in release 1.0 the lead read 1.373 ns at this stage and 1.696 ns
-# on the extracted layout. Plan 1.1 therefore asks for 1.0 ns here, which
-# should give about 1.3 ns at sign-off, inside the plan's 1.1 to 1.6 ns.
+# earlier: in release 1.0 the lead read 1.29 ns in this stage's report and
+# 1.696 ns on the extracted layout. Plan 1.1 therefore asks for 1.0 ns here,
+# which should give about 1.4 ns on the extracted layout, inside the plan's
+# 1.1 to 1.6 ns.
 set macro_margin [expr {$plan eq "1.0" ? 1.25 : 1.0}]
 
 # group means, with each tap at the latest group in its tree:

@@ -341,3 +341,46 @@ macros.
      - 0
      - base and revision B SIGNOFF PASS, pending empty; release 1.0
        (``runs/release_10.rst``)
+   * - ``power_10``
+     - ``1a0b79b``
+     - ``scripts/power_breakdown.py`` on ``release_10``'s sign-off folder
+     -
+     -
+     -
+     -
+     -
+     - clock tree 19.36 of 52.94 mW, leaves 7.23, padding 3.33
+       (``runs/power_10.rst``)
+   * - ``clock11_tree``
+     - ``ac1b47e`` to ``e4826f9``
+     - clock tree stage of plan 1.1 candidates a to c11 on release 1.0's
+       placement, four threads each, and ``flow/tree_power.tcl``
+     - -0.324 (c8, placement estimate)
+     -
+     - -0.102 (c8, fast, before repair)
+     -
+     -
+     - c8: tree 8.10 mW against 15.25 for release 1.0 (estimate), 2,802
+       clock tree cells against 3,623 (``runs/clock_11.rst``)
+   * - ``clock11_c8``, first attempt
+     - ``e4826f9``
+     - c8's tree through routing and two repair rounds; stopped before
+       sign-off
+     - -0.609 (ring crossing, after the second round)
+     -
+     - +0.033 (fast)
+     - 0
+     -
+     - layout of the second round: 45.36 mW, port skew 0.397 ns
+       (``signoff --only power,clocks``; ``runs/clock11_c8.rst``)
+   * - ``clock11_c8``
+     - ``6395dfd``
+     - both revisions to GDS with a third repair round, views, the whole
+       sign-off command on both configurations and the own checks
+       (``make -k -j3 signoff CLOCK_PLAN=1.1``, seven threads)
+     - worst +0.269 ns (func and shift, slow); TNS 0
+     - 0
+     - worst +0.005 ns at fast (func and shift)
+     - 0
+     - 0
+     - base and revision B SIGNOFF PASS, pending empty; 45.36 mW; release 1.1 (``runs/clock11_c8.rst``)

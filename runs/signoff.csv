@@ -1,30 +1,30 @@
 name,figure,value
 tnr,bench_line_pixels_per_cycle,2
-tnr,cell_area_um2,928603
+tnr,cell_area_um2,889183
 tnr,core_area_um2,8.36881e+06
 tnr,die_area_um2,8.50362e+06
-tnr,excepted_endpoints,18790
+tnr,excepted_endpoints,18812
 tnr,exceptions,8
-tnr,hold_slack_ns,0.046641
+tnr,hold_slack_ns,0.005467
 tnr,max_delays_ns,9.52
 tnr,period_ns,9.52
-tnr,power_mw,52.939
-tnr,setup_slack_ns,0.144367
+tnr,power_mw,45.3579
+tnr,setup_slack_ns,0.268592
 tnr,synth_cells,32654
-tnr,timed_endpoints,41963
-tnr,wire_length_um,3.90093e+06
+tnr,timed_endpoints,41974
+tnr,wire_length_um,3.83468e+06
 tnr_eco,bench_line_pixels_per_cycle,2
-tnr_eco,cell_area_um2,928603
+tnr_eco,cell_area_um2,889183
 tnr_eco,core_area_um2,8.36881e+06
 tnr_eco,die_area_um2,8.50362e+06
 tnr_eco,eco_cells,0
-tnr_eco,excepted_endpoints,18790
+tnr_eco,excepted_endpoints,18812
 tnr_eco,exceptions,8
-tnr_eco,hold_slack_ns,0.046641
+tnr_eco,hold_slack_ns,0.005657
 tnr_eco,max_delays_ns,9.52
 tnr_eco,period_ns,9.52
-tnr_eco,power_mw,52.9387
-tnr_eco,setup_slack_ns,0.144367
+tnr_eco,power_mw,45.3604
+tnr_eco,setup_slack_ns,0.268592
 tnr_eco,synth_cells,32560
-tnr_eco,timed_endpoints,41963
-tnr_eco,wire_length_um,3.90254e+06
+tnr_eco,timed_endpoints,41974
+tnr_eco,wire_length_um,3.83627e+06

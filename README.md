@@ -9,75 +9,110 @@ pass, and resets the blend history in moving pixels and in blocks of last
 frame's ghost regions. It takes two 12-bit pixels a cycle at 105 MHz and is
 one flat block, `tnr`, in IHP SG13G2 with fourteen SRAM macros.
 
-![routed layout](runs/layout_route.png)
+![routed layout by unit](runs/layout_units.png)
 
-The picture is the routed base design, built in `runs/release_full.rst` and
-signed off in `runs/release_10.rst` (Metal2 to Metal4 only; the supply
-straps above are left out).
+The picture is release 1.1's routed base (run `clock11_c8`), drawn from its
+database by `scripts/layout_units_png.py`: SRAMs in grey with their pin
+edge, standard cells coloured by unit (streams orange, line buffers blue,
+motion and noise model green, filter violet, labeler red, resolve yellow,
+register file teal, frame control and resets dark grey, clock tree black),
+the clock trunk in red and the macro branch in blue.
 
-Release 1.0
+Release 1.1
 -----------
 
-This is release 1.0. Both revisions are signed off in one run,
-`release_10` on commit `1a0b79b` (`make -j3 signoff NUM_CORES=7
-SIGNOFF_JOBS=7 SIGNOFF_RECORD=1`; `runs/release_10.rst`): SIGNOFF PASS for
-`signoff/tnr.toml`, revision A, the base, and SIGNOFF PASS for
-`signoff/tnr_eco.toml`, revision B, the seed-flag ECO in metal on that base.
-The project's own checks pass on both routed databases, both sets of
-hand-off views were written and checked, and `signoff/pending` is empty.
+Release 1.1 lowers the block's power on the workload from 52.94 to
+45.36 mW (7.58 mW, 14.3% less) with a new clock tree, plan 1.1
+(`CLOCK_PLAN`, `doc/plan.rst`, Clocking), on the same netlist, outline, pins
+and macro placement. Both revisions are signed off in one run, `clock11_c8`
+on commit `6395dfd` (`make -k -j3 signoff CLOCK_PLAN=1.1 NUM_CORES=7
+SIGNOFF_JOBS=7 SIGNOFF_RECORD=1`; `runs/clock11_c8.rst`): SIGNOFF PASS for
+`signoff/tnr.toml` and for `signoff/tnr_eco.toml`, whose new goals hold
+`power_mw` at 47.6 or less and `workload_ns` at 308,476.56 ns, with
+`signoff/pending` empty. Of the project's own checks, the scan flush, the
+netlist export, the four-state check and revision B's change count passed;
+the floorplan check failed on both databases because its clock tracing
+stopped at the padding's delay cells, and with that corrected it passes on
+both (see Open). The commit that makes plan 1.1 the default differs from the
+run's in that default, the corrected floorplan check, one comment of
+`flow/cts.tcl`, the documents and `runs/signoff.csv`, which the run wrote.
+That run took release 1.0's synthesis and placement by their content
+stamps; the release run from an empty `build/` and `signoff run --release`
+are still to come (see Open).
+
+Release 1.0 is commit `05c39b8`, signed off in `release_10`
+(`runs/release_10.rst`), and rebuilds from that commit.
 
 Targets and results
 -------------------
 
 The RTL and the netlist are frozen, and the outline with them (core
-3,427.68 x 2,441.88 um, die 3,450.36 x 2,464.56 um). The table's figures
-come from the release run, `release_10` on commit `1a0b79b`
-(`runs/release_10.rst`), for the base, revision A; its verdict is SIGNOFF
-PASS for `signoff/tnr.toml`. The base's layout in that run is the one built
-in `release_full` on commit `09a329c`: the base's inputs have not changed
-since the freeze, so its stages had the same content stamps and were not
-rerun. Revision B's column is in the next table. Figures that
-rest on the kit's SRAM views (abstract LEF, Liberty models, black boxes in
-LVS) are estimates for the macros' insides.
+3,427.68 x 2,441.88 um, die 3,450.36 x 2,464.56 um). Figures are the sign-off
+command's unless the source says otherwise. Figures that rest on the kit's
+SRAM views (abstract LEF, Liberty models, black boxes in LVS) are estimates
+for the macros' insides.
 
-| Target | Specification | Result (revision A) | Source |
-|---|---|---|---|
-| Line rate | 2 pixels per cycle | 2.00 (lowest line of the workload run) | `signoff` bench |
-| Bench against model | cycle for cycle, every run | 12 of 12 runs pass on RTL, and on the synthesized and routed netlists from four start states each (gatesim) | `signoff` bench, gatesim |
-| Coverage | 90% lines and branches | 99.6% lines, 97.7% branches | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (6 survivors argued in `runs/mutants_second.rst`) | `signoff` mutants |
-| Logic cells | about 31,000 | 32,654 synthesized (30,833 counted against the plan by `size`) | `signoff` size |
-| Equivalence, crossings, structure | proved, listed, clean | pass | `signoff` equiv, rtl, crossings, structure |
-| Core clock, setup | 9.52 ns, slow corner, 5% OCV | met in every mode and corner, worst +0.144 ns (func and shift, slow, the ring node's crossing into `result_data`); TNS 0 | `signoff` slack |
-| Hold | met at every corner | met in both modes, worst +0.047 ns at fast | `signoff` slack |
-| Clock-pin slew | 150 ps at typical | 115.9 ps, no pin over | `signoff` clocks |
-| Port registers | within 0.5 ns of the mean arrival | 0.288 ns at slow, 0.189 ns typical, 0.134 ns fast (364 registers) | `signoff` clocks |
-| Register clock mean | under 3 ns at slow (aim) | 3.651 ns at slow (aim not met) | `signoff` clocks |
-| Macro clock lead | 1.1 to 1.6 ns at slow (plan) | 1.696 ns (plan not met) | `build/flow/reports/6_final_func.txt` |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss; worst data slew 0.528 ns at slow | `signoff` electrical |
-| Utilization | 53 +- 2% | 53.08% (sign-off), 53.06% (`check_floorplan.py`) | `signoff` placement, own check |
-| Aspect ratio | 1.4:1, long edge south | 1.400, die 3,450.36 x 2,464.56 um | `signoff` placement |
-| Routing, antennas | clean | no violation, no global-route overflow | `signoff` routing, antenna |
-| Static IR drop | 3% per rail | 0.249% VDD, 0.247% VSS at 52.94 mW | `signoff` ir, power |
-| DRC, LVS | clean, no waiver | DRC no violation (862 rules); LVS match (SRAMs as black boxes) | `signoff` drc, lvs |
-| Scan flush, four-state | every chain, no unknown control output | 2,629 bits over 9 chains; control outputs known (four-state pass) | `scripts/scan_flush.sh`, `scripts/four_state.sh` |
+| Target | Specification | Release 1.0 (`release_10`, revision A) | Release 1.1 (`clock11_c8`, revision A) | Source |
+|---|---|---|---|---|
+| Power on the workload | 47.6 mW or less in 1.1 (10% under 1.0), at typical, mode `func`, whole workload (estimate) | 52.94 mW, clock network 19.36 | 45.36 mW, clock network 11.88 | `signoff` power, goals |
+| Workload length | 308,476.56 ns | 308,476.56 ns | 308,476.56 ns | `signoff` power, goals |
+| Line rate | 2 pixels per cycle | 2.00 | 2.00 | `signoff` bench |
+| Bench against model | cycle for cycle, every run | 12 of 12 runs on RTL and both netlists | 12 of 12 | `signoff` bench, gatesim |
+| Coverage | 90% lines and branches | 99.6% lines, 97.7% branches | same RTL and bench | `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (6 survivors argued in `runs/mutants_second.rst`) | 27 of 30, 17 of 20 (the same six survivors) | `signoff` mutants |
+| Logic cells | about 31,000 | 32,654 synthesized (30,833 counted by `size`) | same netlist | `signoff` size |
+| Equivalence, crossings, structure | proved, listed, clean | pass | pass | `signoff` equiv, rtl, crossings, structure |
+| Core clock, setup | 9.52 ns, slow corner, 5% OCV | worst +0.144 ns; TNS 0 | worst +0.269 ns (func and shift, slow); TNS 0 | `signoff` slack |
+| Hold | met at every corner | worst +0.047 ns at fast | worst +0.005 ns at fast (func and shift) | `signoff` slack |
+| Clock-pin slew | 150 ps at typical | 115.9 ps | 116.1 ps, no pin over | `signoff` clocks |
+| Port registers | within 0.5 ns of the mean arrival | 0.288 / 0.189 / 0.134 ns at slow / typical / fast | 0.395 / 0.210 / 0.121 ns | `signoff` clocks |
+| Register clock mean | under 3 ns at slow (aim) | 3.651 ns (aim not met); 3.569 ns in the flow's report | 3.076 ns (aim not met); 2.974 ns in the flow's report | `signoff` clocks; `build/flow/reports/6_final_func.txt` |
+| Register latency spread | reported | 1.284 / 0.866 / 0.618 ns at slow / typical / fast | 1.263 / 0.871 / 0.621 ns | `build/flow/reports/6_final_func.txt` |
+| Macro clock lead | 1.1 to 1.6 ns at slow (plan) | 1.696 ns (plan not met) | 1.525 ns | `build/flow/reports/6_final_func.txt` |
+| Electrical | Liberty and SDC limits | no miss; worst data slew 0.528 ns at slow | no miss; worst data slew 0.542 ns at slow (`lb_cur_2` `A_DIN[10]`, limit 0.595) | `signoff` electrical |
+| Utilization | 53 +- 2% | 53.08% | 52.61% (sign-off), 52.59% (`check_floorplan.py`) | `signoff` placement |
+| Aspect ratio | 1.4:1, long edge south | 1.400 | 1.400 | `signoff` placement |
+| Routing, antennas | clean | no violation, no global-route overflow | no violation, no global-route overflow | `signoff` routing, antenna |
+| Static IR drop | 3% per rail | 0.249% VDD, 0.247% VSS at 52.94 mW | 0.197% VDD, 0.208% VSS at 45.36 mW | `signoff` ir, power |
+| DRC, LVS | clean, no waiver | no violation (862 rules); LVS match (SRAMs as black boxes) | no violation (862 rules); LVS match (SRAMs as black boxes) | `signoff` drc, lvs |
+| Scan flush, four-state, floorplan | every chain, no unknown control output; 53 +- 2%, 1.4:1, pin sides | 2,629 bits over 9 chains; pass; pass | 2,629 bits over 9 chains; pass; floorplan check passes with the corrected script (see Open) | `scripts/scan_flush.sh`, `scripts/four_state.sh`, `scripts/check_floorplan.py` |
 
-Revision B in the same run (`build/flow_revb`, `signoff/tnr_eco.toml`;
-SIGNOFF PASS). Its layout is the one built on the base in `release_full`;
-its patched bench, cases and sign-off configuration are those of `1a0b79b`:
+Power by class, from `scripts/power_breakdown.py` on each run's sign-off
+folder (`runs/power_10.rst`, `runs/clock11_c8.rst`). Internal power is the
+cells' own; switching is that of the nets that they drive.
 
-| Target | Specification | Result (revision B) | Source |
-|---|---|---|---|
-| Change budget | at most 250 cells added or moved | 0 added, 0 moved, 0 resized: two spare gates rewired in metal | `signoff` goals, frozen; `scripts/eco_count.py` |
-| Frozen base | clock tree, ports, pins, pin order, outline kept | 0 changes outside the three listed cells | `signoff` frozen |
-| Equivalence | with the resynthesized patched RTL | 7,586 registers, 98 outputs, 4,204 macro inputs proved equal | `signoff` equiv |
-| Timing | as the base | setup +0.144 ns, hold +0.047 ns; `issue_seed` setup +1.239 ns at slow, hold +0.333 ns at fast (`release_full`) | `signoff` slack, `make eco-timing` |
-| Electrical | Liberty and SDC limits | no miss; worst slew 0.943 ns at slow on `spare_0_and2_1/A` | `signoff` electrical |
-| DRC, LVS, IR drop | clean; 3% | no violation; match; 0.249% VDD | `signoff` drc, lvs, ir |
-| Scan flush, four-state, floorplan | as the base | 2,629 bits over 9 chains; control outputs known; floorplan check passes | own scripts on `build/flow_revb/6_final.odb` |
-| Bench against the patched model | every revision A case plus `mask_seed`, cycle for cycle | 12 of 12 runs pass (`mask_seed` after `merge_patterns` in one run), on RTL and on the synthesized and routed netlists from four start states each; the base RTL fails `mask_seed` (`runs/revb_bench.rst`) | `signoff` bench, gatesim; `scripts/eco_bench.sh` |
-| Coverage, mutants | as the base | 99.6% lines, 97.7% branches; 27 of 30, 17 of 20 (the base's six survivors) | `signoff` coverage, mutants |
-| RTL proof | against the patched sources | 7,599 registers, 98 outputs, 4,204 macro inputs proved equal | `signoff` rtl |
+| Class | 1.0 cells | 1.0 internal (mW) | 1.0 switching (mW) | 1.1 cells | 1.1 internal (mW) | 1.1 switching (mW) |
+|---|---|---|---|---|---|---|
+| tree leaves | 1,002 | 4.21 | 3.01 | 1,002 | 2.12 | 2.89 |
+| tree upper levels | 1,064 | 2.83 | 2.58 | 852 | 1.66 | 1.93 |
+| balance padding | 632 | 2.50 | 0.83 | 379 | 1.04 | 0.46 |
+| trunk and clock-net repair buffers | 198 | 1.26 | 0.98 | 28 | 0.41 | 0.52 |
+| macro branch | 23 | 0.25 | 0.14 | 23 | 0.25 | 0.25 |
+| far-load and branch buffers | 364 | 0.09 | 0.06 | 431 | 0.10 | 0.09 |
+| dummy loads | 410 | 0.47 | 0.00 | 0 | 0.00 | 0.00 |
+| clock gates | 87 | 0.14 | 0.01 | 87 | 0.14 | 0.01 |
+| registers | 7,586 | 14.23 | 0.53 | 7,586 | 14.15 | 0.53 |
+| SRAMs | 14 | 14.80 | 0.02 | 14 | 14.80 | 0.02 |
+| repair buffers on data nets | 6,950 | 0.38 | 1.66 | 6,929 | 0.38 | 1.67 |
+| hold buffers | 2,381 | 0.17 | 0.04 | 2,384 | 0.15 | 0.03 |
+| port buffers | 217 | 0.02 | 0.06 | 217 | 0.02 | 0.06 |
+| other logic | 29,543 | 0.59 | 1.05 | 29,541 | 0.59 | 1.05 |
+
+The clock tree, the first eight rows, takes 19.36 mW in release 1.0 and 11.87 mW in release 1.1.
+
+Revision B in the same run (`build/flow_revb`, `signoff/tnr_eco.toml`):
+
+| Target | Specification | Release 1.0 (`release_10`) | Release 1.1 (`clock11_c8`) | Source |
+|---|---|---|---|---|
+| Change budget | at most 250 cells added or moved | 0 added, 0 moved, 0 resized: two spare gates and one mux input rewired | 0 added, 0 moved, 0 resized: the same three cells rewired, equal to the committed except list | `signoff` goals, frozen; `scripts/eco_count.py` |
+| Frozen base | clock tree, ports, pins, pin order, outline kept | 0 changes outside the three listed cells | 0 changes outside the three listed cells | `signoff` frozen |
+| Equivalence | with the resynthesized patched RTL | 7,586 registers, 98 outputs, 4,204 macro inputs proved equal | 7,586 registers, 98 outputs, 4,204 macro inputs proved equal | `signoff` equiv |
+| Timing | as the base | setup +0.144 ns, hold +0.047 ns | setup +0.269 ns, hold +0.006 ns | `signoff` slack |
+| Power | 47.6 mW or less in 1.1 | 52.94 mW | 45.36 mW | `signoff` power, goals |
+| Electrical | Liberty and SDC limits | no miss; worst slew 0.943 ns at slow on `spare_0_and2_1/A` | no miss; worst data slew 0.542 ns at slow (`lb_cur_2` `A_DIN[10]`) | `signoff` electrical |
+| DRC, LVS, IR drop | clean; 3% | no violation; match; 0.249% VDD | no violation; match; 0.197% VDD | `signoff` drc, lvs, ir |
+| Scan flush, four-state, floorplan | as the base | pass | 2,629 bits over 9 chains; control outputs known; floorplan check passes with the corrected script (see Open) | own scripts on `build/flow_revb/6_final.odb` |
+| Bench against the patched model | every revision A case plus `mask_seed` | 12 of 12 runs on RTL and both netlists | 12 of 12 runs on RTL and both netlists | `signoff` bench, gatesim |
 
 Closed and open
 ---------------
@@ -90,8 +125,8 @@ constraints for both modes, RTL and netlist freeze with the frozen
 outline, and the flow from RTL to GDS: synthesis, floorplan and grid, scan
 stitching, placement with 192 spare gates in band 2, a clock trunk to each
 logic region with balanced taps and clock gates, an early macro branch,
-global and detailed routing with antenna repair, two ECO repair rounds and
-a slew round on the sign-off command's extraction, fill and GDS. The
+global and detailed routing with antenna repair, ECO repair rounds and a
+slew round on the sign-off command's extraction, fill and GDS. The
 closure of every violation class on the frozen outline: `release_full`
 gives SIGNOFF PASS for the base with `signoff/pending` empty. Revision B,
 the seed-flag ECO: its rule in the specification beside revision A's, its
@@ -99,6 +134,14 @@ patches to the RTL, model, cases, bench and documents in `eco/`, the new
 case `mask_seed` (fails on the base RTL, passes on the patched one), the
 metal ECO on the routed base from two spare gates, its hand-off views, and
 SIGNOFF PASS for `signoff/tnr_eco.toml` in `release_10`. Release 1.0.
+Release 1.1: the power breakdown by class (`scripts/power_breakdown.py`,
+which fails on an unreadable power table, `tests/cases/power_breakdown`),
+the tree stage's power estimate (`make tree-power`), clock plan 1.1 with its
+derivation and the candidates that led to it, a third repair round, and the
+check that revision B's changed cells, antenna diodes included, are the
+committed `[frozen]` except list (`make eco-route`; it fails on
+`tests/cases/eco_count/wrong_except.toml`). Revision B on the new base
+rewired the same three cells as on release 1.0's, so the list stands.
 
 The project's own checks: the four-state Icarus check
 (`scripts/four_state.sh`) finds every control output at 0 or 1 after reset
@@ -115,27 +158,43 @@ and was seen to fail with a revision missing and with one failed check.
 
 Open:
 
-- Not met, and recorded as reached: the macro clock lead (1.696 ns at
-  slow, over the plan's 1.1 to 1.6 ns) and the register mean at slow
-  (3.651 ns, above the 3 ns aimed at). Neither is a sign-off limit, and the
-  base is frozen.
+- In `clock11_c8` the project's floorplan check failed on both routed
+  databases with "clocked by None" for every register behind the balance
+  padding: the script traced clocks through buffers, inverters and gates
+  but not through delay cells, which plan 1.1 puts in the tree. With delay
+  cells traced (commit `7813db5`) it passes on both databases of that run;
+  `make signoff` has not run again with the corrected script. The other
+  own checks passed in the run.
+- `signoff run --release` has not been run on either configuration, and no
+  single run has built both revisions from an empty `build/`:
+  `clock11_c8` took release 1.0's synthesis, floorplan and placement and
+  revision B's synthesis by their content stamps, since none of their
+  inputs changed.
+- In `clock11_c8` the `lock` check read "not applicable", since the run's
+  checkout had no locked limits beside it; CI compares them on every
+  landing.
+- The register mean at slow is 2.974 ns in the flow's own report of the
+  routed base (the plan's aim is under 3 ns) and 3.076 ns by the
+  sign-off command, whose extraction differs. The latest macro clock pin,
+  up to 4,300 um of wire from the clock port, bounds it: the tree stage
+  pads every group to that pin plus 1.0 ns (`runs/clock_11.rst`).
+- Repair buffers on data nets (6,927 cells, 2.05 mW, of which 0.38 mW is
+  their own internal power) were read by class and by the nets they drive
+  (`runs/clock11_c8.rst`); no placement change was made to take them back.
+  The 82 `sg13g2_buf_16` of release 1.0 outside the tree builder's names
+  were repair buffers on clock nets (79 of them), which plan 1.1 cuts to 15.
 - Two ideas tried and not kept: a placement region for the noise model
   (`runs/noise_fence.rst`), and placement estimates for the nets that the
-  ECO rounds change (`runs/eco_estimate.rst`, `runs/eco_slew.rst`).
+  ECO rounds change (`runs/eco_estimate.rst`, `runs/eco_slew.rst`). For
+  plan 1.1, moving clock gates beside their registers and hanging widely
+  spread gates on the trunk (`runs/clock_11.rst`).
 - The reasons given for the six mutant survivors (`runs/mutants_second.rst`)
   were written for revision A. Revision B draws the same six at the same
   lines; that the reasons still hold there rests on reading them, not on a
   proof (`runs/revb_bench.rst`).
-- `signoff run --release` was not run; release 1.0 rests on the full
-  sign-off run of both configurations in `release_10`.
-- `make signoff` rebuilds a stage only where its inputs' content changed. In
-  `release_10` the base's stages and revision B's layout were taken from
-  `release_full` by their content stamps; only revision B's patched copy was
-  made again. No single run has yet built both revisions from an empty
-  `build/` folder.
 
 `doc/integration.rst` holds the integration notes with the figures of
-`release_full` and `release_10`.
+`clock11_c8`.
 
 Tools
 -----
@@ -153,13 +212,15 @@ Use
 | `make signoff` | rebuilds both revisions to GDS where inputs changed (the base; revision B from `eco/` on it), writes both sets of hand-off views, runs `signoff run` on `signoff/tnr.toml` and `signoff/tnr_eco.toml`, and on each routed database the scan flush, the four-state check of its netlist and the floorplan check, and for revision B the change count; `make -j3 signoff` runs the base's sign-off while revision B and the views are built. With `SIGNOFF_RECORD=1` each run renews its rows of `runs/signoff.csv`. The last line is the summary of both revisions (`scripts/signoff.sh summary`) |
 | `make ci` | the test command: `signoff --only lock,design,bench,coverage,mutants`, the same function checks on revision B's patched copy (`signoff/tnr_eco.toml`), the flow through placement with its constraint and floorplan checks, the four-state check, the scan flush and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/flow` |
-| `make cts`, `make global-route`, `make route` | clock tree; global route; detailed route, ECO repair, fill and GDS |
+| `make cts`, `make global-route`, `make route` | clock tree (`CLOCK_PLAN=1.1`, the default, or `1.0`); global route; detailed route, three ECO repair rounds and a slew round, fill and GDS |
+| `make tree-power` | the tree stage's power estimate at typical on the workload's activity from a sign-off run (`TREE_POWER_ACTIVITY=`, default `build/signoff/tnr/activity/activity.tcl`) |
+| `make power-breakdown` | power by class from a sign-off run's power table and extraction (`POWER_RUN=`, default `build/signoff/tnr`) |
 | `make views`, `make views-revb` | the hand-off views of the base in `build/views` and of revision B in `build/views_revb` (`doc/integration.rst`, Hand-off views), checked and listed with their checksums; `VIEWS_PARASITICS=DIR` takes the base's SPEF from another extraction of the same layout |
 | `make power-sources` | regenerates `signoff/tnr.power.toml`, the IR-drop feed points at the ends of the TopMetal2 straps |
 | `scripts/sim.sh CASE...` | the top-level bench in Verilator outside sign-off |
 | `make eco-bench` | builds revision B in `build/eco/src` from the sources and `eco/*.patch`, regenerates its cases with the patched generator, writes `build/eco/design.json` (the copy's paths named from the project's root, which `signoff/tnr_eco.toml` reads) and runs its twelve bench runs on the patched RTL. `scripts/eco_bench.sh --base-rtl CASE...` runs the patched bench with the base RTL on the named cases; `FIRST:SECOND` runs two cases in turn in one run |
 | `make eco-synth` | synthesizes the patched copy (`make eco-source` builds it alone) into `build/eco/orfs`, the netlist that revision B's equivalence proof compares with |
-| `make eco-route` | revision B in metal on the routed base `build/flow/6_final.odb` (`ECO_BASE=` names another): `flow/eco_revb.tcl` wires spare gates into the `issue_seed` cone and reroutes the touched nets, `scripts/eco_count.py` fails above 250 cells added, moved or resized, and the result and its GDS go to `build/flow_revb`. `make eco-timing` times the changed cone on the sign-off extraction; `signoff run signoff/tnr_eco.toml` judges the result |
+| `make eco-route` | revision B in metal on the routed base `build/flow/6_final.odb` (`ECO_BASE=` names another): `flow/eco_revb.tcl` wires spare gates into the `issue_seed` cone and reroutes the touched nets, `scripts/eco_count.py` fails above 250 cells added, moved or resized, and again unless the changed cells, antenna diodes included, are the `[frozen]` except list of `signoff/tnr_eco.toml` (written to `build/flow_revb/eco_cells.txt`), and the result and its GDS go to `build/flow_revb`. `make eco-timing` times the changed cone on the sign-off extraction; `signoff run signoff/tnr_eco.toml` judges the result |
 | `make four-state` | the four-state Icarus check of the synthesized netlist |
 | `make scan-flush` | the scan flush through every chain of the placed netlist |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the model |
