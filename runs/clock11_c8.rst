@@ -132,8 +132,12 @@ chains on the right clocks). ``make signoff`` was not run again.
      - 53.08
      - 52.61
 
-Hold at fast is met by 5 ps, against 47 ps in release 1.0; the fast corner's
-worst hold path was not read in this run. Power by class is in the README
+Hold at fast is met by 5 ps, against 47 ps in release 1.0. The sign-off
+command's worst hold path (``timing/func/fast_1p32V_m40C/hold.rpt``) runs
+from ``s_pix_tdata[21]`` into ``u_stream_in/u_pix_buffer/third_data[21]``:
+the port's reference register ``u_regfile/noise_table[411]`` is clocked at
+1.236 ns and the capturing register at 1.450 ns, through
+``clkbuf_branch_89`` and ``clkbuf_far_332``. Power by class is in the README
 and in ``runs/power_10.rst`` for release 1.0.
 
 Repair buffers on data nets

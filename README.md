@@ -170,6 +170,10 @@ Open:
   `clock11_c8` took release 1.0's synthesis, floorplan and placement and
   revision B's synthesis by their content stamps, since none of their
   inputs changed.
+- Hold at the fast corner is met by 5 ps in `clock11_c8` (47 ps in release
+  1.0). The worst path runs from `s_pix_tdata[21]` into
+  `u_stream_in/u_pix_buffer/third_data[21]`, whose clock comes through a
+  branch and a far-load buffer 0.21 ns after the port's reference register.
 - In `clock11_c8` the `lock` check read "not applicable", since the run's
   checkout had no locked limits beside it; CI compares them on every
   landing.
