@@ -400,6 +400,14 @@ POWER_RUN ?= build/signoff/tnr
 tree-power: $(RESULTS_DIR)/4_cts.odb
 	$(call run_openroad,flow/tree_power.tcl,4_tree_power,TREE_POWER_ODB=$< TREE_POWER_ACTIVITY=$(TREE_POWER_ACTIVITY))
 
+# clk_core's register latency, mean arrival, latest macro clock pin and
+# macro clock lead at every corner of the routed base, on the stage report's
+# extraction (flow/clock_corners.tcl); it changes no stage
+.PHONY: clock-corners
+clock-corners:
+	test -s $(RESULTS_DIR)/6_final_func.spef
+	$(call run_openroad,flow/clock_corners.tcl,6_clock_corners,STAGE=6_final TNR_MODE=func)
+
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN) --out $(POWER_RUN)/power_breakdown.tsv
 	column -t -s$$'\t' $(POWER_RUN)/power_breakdown.tsv

@@ -218,6 +218,7 @@ Use
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/flow` |
 | `make cts`, `make global-route`, `make route` | clock tree (`CLOCK_PLAN=1.1`, the default, or `1.0`); global route; detailed route, three ECO repair rounds and a slew round, fill and GDS |
 | `make tree-power` | the tree stage's power estimate at typical on the workload's activity from a sign-off run (`TREE_POWER_ACTIVITY=`, default `build/signoff/tnr/activity/activity.tcl`) |
+| `make clock-corners` | `clk_core`'s register latency (min, mean, max, spread), the latest macro clock pin and the macro clock lead at slow, typical and fast on the routed base, from the stage report's extraction (`flow/clock_corners.tcl`, written to `build/flow/reports/6_final_func_clock_corners.txt`); the stage report gives the lead at slow only |
 | `make power-breakdown` | power by class from a sign-off run's power table and extraction (`POWER_RUN=`, default `build/signoff/tnr`) |
 | `make views`, `make views-revb` | the hand-off views of the base in `build/views` and of revision B in `build/views_revb` (`doc/integration.rst`, Hand-off views), checked and listed with their checksums; `VIEWS_PARASITICS=DIR` takes the base's SPEF from another extraction of the same layout |
 | `make power-sources` | regenerates `signoff/tnr.power.toml`, the IR-drop feed points at the ends of the TopMetal2 straps |
