@@ -12,7 +12,10 @@ Ports, registers and cycle timing are specified in ``doc/interface.rst`` and
 the function in ``doc/plan.rst``. Figures from a layout come from run
 ``clock11_c8`` of commit ``6395dfd`` (``runs/clock11_c8.rst``), release 1.1,
 whose sign-off verdict is SIGNOFF PASS for both revisions, unless a table
-says otherwise. Release 1.1 changes only the clock tree and what follows it
+says otherwise. The release run ``release_11`` (``runs/release_11.rst``)
+built both revisions again from an empty build folder at commit
+``e6c5bc1`` and gave the same figures, with SIGNOFF PASS for both
+revisions in the plain and the ``--release`` runs. Release 1.1 changes only the clock tree and what follows it
 in the flow; the netlist, outline, pins and macro placement are release
 1.0's. Release 1.0 is ``release_10`` of commit ``1a0b79b``
 (``runs/release_10.rst``), with the layouts of ``release_full``
@@ -157,8 +160,9 @@ The block's clock trees are built and balanced inside it. In
 ns after the pin at the slow corner, 1.939 ns at typical and 1.301
 ns at fast, and the mean ``clk_ring`` arrival 0.511, 0.320 and
 0.209 ns (release 1.0: 3.651, 2.306 and 1.567 ns for ``clk_core``).
-The SRAM clock pins ran 1.525 ns ahead of the register mean at slow (flow's
-report). The registers on port paths arrived within 0.395, 0.210 and 0.121 ns of the mean at
+The SRAM clock pins ran 1.525 ns ahead of the register mean at slow, 0.912 ns
+at typical and 0.569 ns at fast (flow's extraction; ``make clock-corners`` on
+``release_11``'s base). The registers on port paths arrived within 0.395, 0.210 and 0.121 ns of the mean at
 slow, typical and fast (364 registers, bound 0.5 ns), and clock-pin slew
 reached 116.1 ps at typical (bound 150 ps). The Liberty views carry the
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.

@@ -384,3 +384,18 @@ macros.
      - 0
      - 0
      - base and revision B SIGNOFF PASS, pending empty; 45.36 mW; release 1.1 (``runs/clock11_c8.rst``)
+   * - ``release_11``
+     - ``e6c5bc1``
+     - both revisions from an empty ``build/`` in a clean checkout, views,
+       the whole sign-off command and the own checks (``make -j3 signoff``,
+       seven threads), then ``signoff run --release`` on both
+       configurations; revision B's sign-off step run again after the OOM
+       killer ended it
+     - worst +0.269 ns (func and shift, slow); TNS 0
+     - 0
+     - worst +0.005 ns at fast (func and shift)
+     - 0
+     - 0
+     - base and revision B SIGNOFF PASS, plain and ``--release``, lock and
+       record passed; figures equal to ``clock11_c8``'s
+       (``runs/release_11.rst``)

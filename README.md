@@ -24,21 +24,25 @@ Release 1.1
 Release 1.1 lowers the block's power on the workload from 52.94 to
 45.36 mW (7.58 mW, 14.3% less) with a new clock tree, plan 1.1
 (`CLOCK_PLAN`, `doc/plan.rst`, Clocking), on the same netlist, outline, pins
-and macro placement. Both revisions are signed off in one run, `clock11_c8`
-on commit `6395dfd` (`make -k -j3 signoff CLOCK_PLAN=1.1 NUM_CORES=7
-SIGNOFF_JOBS=7 SIGNOFF_RECORD=1`; `runs/clock11_c8.rst`): SIGNOFF PASS for
-`signoff/tnr.toml` and for `signoff/tnr_eco.toml`, whose new goals hold
-`power_mw` at 47.6 or less and `workload_ns` at 308,476.56 ns, with
-`signoff/pending` empty. Of the project's own checks, the scan flush, the
-netlist export, the four-state check and revision B's change count passed;
-the floorplan check failed on both databases because its clock tracing
-stopped at the padding's delay cells, and with that corrected it passes on
-both (see Open). The commit that makes plan 1.1 the default differs from the
-run's in that default, the corrected floorplan check, one comment of
-`flow/cts.tcl`, the documents and `runs/signoff.csv`, which the run wrote.
-That run took release 1.0's synthesis and placement by their content
-stamps; the release run from an empty `build/` and `signoff run --release`
-are still to come (see Open).
+and macro placement. Its release run, `release_11` (`runs/release_11.rst`),
+built both revisions from an empty `build/` in a clean checkout of commit
+`e6c5bc1` with the README's command (`make -j3 signoff NUM_CORES=7
+SIGNOFF_JOBS=7`), the locked limits beside it:
+
+- `SIGNOFF PASS tnr: 30 passed` and `SIGNOFF PASS tnr_eco: 31 passed`,
+  `lock` and `record` among them, with `signoff/pending` empty; the goals
+  hold `power_mw` at 47.6 or less and `workload_ns` at 308,476.56 ns;
+- `signoff run --release` passed on both configurations (it leaves out the
+  kit's extra DRC rules at this size; the plain runs checked them);
+- the project's own checks passed on both routed databases (base 5 of 5,
+  revision B 6 of 6).
+
+Revision B's sign-off step of that run was ended by the machine's OOM
+killer when the two `--release` runs were started beside it, and was run
+again by the same recipe on the unchanged databases (see the record). Every
+figure of the run equals that of `clock11_c8` (commit `6395dfd`), the full
+run that made plan 1.1 the default, whose record is `runs/clock11_c8.rst`.
+The commits after `e6c5bc1` add `make clock-corners` and documents only.
 
 Release 1.0 is commit `05c39b8`, signed off in `release_10`
 (`runs/release_10.rst`), and rebuilds from that commit.
@@ -52,7 +56,7 @@ command's unless the source says otherwise. Figures that rest on the kit's
 SRAM views (abstract LEF, Liberty models, black boxes in LVS) are estimates
 for the macros' insides.
 
-| Target | Specification | Release 1.0 (`release_10`, revision A) | Release 1.1 (`clock11_c8`, revision A) | Source |
+| Target | Specification | Release 1.0 (`release_10`, revision A) | Release 1.1 (`release_11`, revision A) | Source |
 |---|---|---|---|---|
 | Power on the workload | 47.6 mW or less in 1.1 (10% under 1.0), at typical, mode `func`, whole workload (estimate) | 52.94 mW, clock network 19.36 | 45.36 mW, clock network 11.88 | `signoff` power, goals |
 | Workload length | 308,476.56 ns | 308,476.56 ns | 308,476.56 ns | `signoff` power, goals |
@@ -66,19 +70,21 @@ for the macros' insides.
 | Hold | met at every corner | worst +0.047 ns at fast | worst +0.005 ns at fast (func and shift) | `signoff` slack |
 | Clock-pin slew | 150 ps at typical | 115.9 ps | 116.1 ps, no pin over | `signoff` clocks |
 | Port registers | within 0.5 ns of the mean arrival | 0.288 / 0.189 / 0.134 ns at slow / typical / fast | 0.395 / 0.210 / 0.121 ns | `signoff` clocks |
-| Register clock mean | under 3 ns at slow (aim) | 3.651 ns (aim not met); 3.569 ns in the flow's report | 3.076 ns (aim not met); 2.974 ns in the flow's report | `signoff` clocks; `build/flow/reports/6_final_func.txt` |
+| Register clock mean | under 3 ns at slow (aim) | 3.651 ns (aim not met); 3.569 ns in the flow's report | 3.076 ns (aim not met); 2.974 ns in the flow's report, on nominal RC (sign-off scales it by 1.12 at slow) | `signoff` clocks; `build/flow/reports/6_final_func.txt` |
 | Register latency spread | reported | 1.284 / 0.866 / 0.618 ns at slow / typical / fast | 1.263 / 0.871 / 0.621 ns | `build/flow/reports/6_final_func.txt` |
-| Macro clock lead | 1.1 to 1.6 ns at slow (plan) | 1.696 ns (plan not met) | 1.525 ns | `build/flow/reports/6_final_func.txt` |
+| Macro clock lead | 1.1 to 1.6 ns at slow (plan) | 1.696 ns (plan not met) | 1.525 ns (0.912 / 0.569 at typical / fast) | `build/flow/reports/6_final_func.txt`; `make clock-corners` for typical and fast |
+| Clock tree cells | reported | 3,780 cells, 0.0901 mm2 | 2,802 cells, 0.0510 mm2 | `build/flow/reports/6_final_func.txt` |
 | Electrical | Liberty and SDC limits | no miss; worst data slew 0.528 ns at slow | no miss; worst data slew 0.542 ns at slow (`lb_cur_2` `A_DIN[10]`, limit 0.595) | `signoff` electrical |
 | Utilization | 53 +- 2% | 53.08% | 52.61% (sign-off), 52.59% (`check_floorplan.py`) | `signoff` placement |
 | Aspect ratio | 1.4:1, long edge south | 1.400 | 1.400 | `signoff` placement |
 | Routing, antennas | clean | no violation, no global-route overflow | no violation, no global-route overflow | `signoff` routing, antenna |
 | Static IR drop | 3% per rail | 0.249% VDD, 0.247% VSS at 52.94 mW | 0.197% VDD, 0.208% VSS at 45.36 mW | `signoff` ir, power |
 | DRC, LVS | clean, no waiver | no violation (862 rules); LVS match (SRAMs as black boxes) | no violation (862 rules); LVS match (SRAMs as black boxes) | `signoff` drc, lvs |
-| Scan flush, four-state, floorplan | every chain, no unknown control output; 53 +- 2%, 1.4:1, pin sides | 2,629 bits over 9 chains; pass; pass | 2,629 bits over 9 chains; pass; floorplan check passes with the corrected script (see Open) | `scripts/scan_flush.sh`, `scripts/four_state.sh`, `scripts/check_floorplan.py` |
+| Scan flush, four-state, floorplan | every chain, no unknown control output; 53 +- 2%, 1.4:1, pin sides | 2,629 bits over 9 chains; pass; pass | 2,629 bits over 9 chains; pass; pass | `scripts/scan_flush.sh`, `scripts/four_state.sh`, `scripts/check_floorplan.py` |
 
 Power by class, from `scripts/power_breakdown.py` on each run's sign-off
-folder (`runs/power_10.rst`, `runs/clock11_c8.rst`). Internal power is the
+folder (`runs/power_10.rst`, `runs/clock11_c8.rst`; `release_11`'s table is
+the same to the last digit). Internal power is the
 cells' own; switching is that of the nets that they drive.
 
 | Class | 1.0 cells | 1.0 internal (mW) | 1.0 switching (mW) | 1.1 cells | 1.1 internal (mW) | 1.1 switching (mW) |
@@ -102,7 +108,7 @@ The clock tree, the first eight rows, takes 19.36 mW in release 1.0 and 11.87 mW
 
 Revision B in the same run (`build/flow_revb`, `signoff/tnr_eco.toml`):
 
-| Target | Specification | Release 1.0 (`release_10`) | Release 1.1 (`clock11_c8`) | Source |
+| Target | Specification | Release 1.0 (`release_10`) | Release 1.1 (`release_11`) | Source |
 |---|---|---|---|---|
 | Change budget | at most 250 cells added or moved | 0 added, 0 moved, 0 resized: two spare gates and one mux input rewired | 0 added, 0 moved, 0 resized: the same three cells rewired, equal to the committed except list | `signoff` goals, frozen; `scripts/eco_count.py` |
 | Frozen base | clock tree, ports, pins, pin order, outline kept | 0 changes outside the three listed cells | 0 changes outside the three listed cells | `signoff` frozen |
@@ -111,7 +117,7 @@ Revision B in the same run (`build/flow_revb`, `signoff/tnr_eco.toml`):
 | Power | 47.6 mW or less in 1.1 | 52.94 mW | 45.36 mW | `signoff` power, goals |
 | Electrical | Liberty and SDC limits | no miss; worst slew 0.943 ns at slow on `spare_0_and2_1/A` | no miss; worst data slew 0.542 ns at slow (`lb_cur_2` `A_DIN[10]`) | `signoff` electrical |
 | DRC, LVS, IR drop | clean; 3% | no violation; match; 0.249% VDD | no violation; match; 0.197% VDD | `signoff` drc, lvs, ir |
-| Scan flush, four-state, floorplan | as the base | pass | 2,629 bits over 9 chains; control outputs known; floorplan check passes with the corrected script (see Open) | own scripts on `build/flow_revb/6_final.odb` |
+| Scan flush, four-state, floorplan | as the base | pass | 2,629 bits over 9 chains; control outputs known; pass | own scripts on `build/flow_revb/6_final.odb` |
 | Bench against the patched model | every revision A case plus `mask_seed` | 12 of 12 runs on RTL and both netlists | 12 of 12 runs on RTL and both netlists | `signoff` bench, gatesim |
 
 Closed and open
@@ -142,6 +148,8 @@ check that revision B's changed cells, antenna diodes included, are the
 committed `[frozen]` except list (`make eco-route`; it fails on
 `tests/cases/eco_count/wrong_except.toml`). Revision B on the new base
 rewired the same three cells as on release 1.0's, so the list stands.
+The release run `release_11` from an empty `build/`, and `signoff run
+--release` on both configurations. Release 1.1.
 
 The project's own checks: the four-state Icarus check
 (`scripts/four_state.sh`) finds every control output at 0 or 1 after reset
@@ -158,30 +166,24 @@ and was seen to fail with a revision missing and with one failed check.
 
 Open:
 
-- In `clock11_c8` the project's floorplan check failed on both routed
-  databases with "clocked by None" for every register behind the balance
-  padding: the script traced clocks through buffers, inverters and gates
-  but not through delay cells, which plan 1.1 puts in the tree. With delay
-  cells traced (commit `7813db5`) it passes on both databases of that run;
-  `make signoff` has not run again with the corrected script. The other
-  own checks passed in the run.
-- `signoff run --release` has not been run on either configuration, and no
-  single run has built both revisions from an empty `build/`:
-  `clock11_c8` took release 1.0's synthesis, floorplan and placement and
-  revision B's synthesis by their content stamps, since none of their
-  inputs changed.
-- Hold at the fast corner is met by 5 ps in `clock11_c8` (47 ps in release
-  1.0). The worst path runs from `s_pix_tdata[21]` into
-  `u_stream_in/u_pix_buffer/third_data[21]`, whose clock comes through a
-  branch and a far-load buffer 0.21 ns after the port's reference register.
-- In `clock11_c8` the `lock` check read "not applicable", since the run's
-  checkout had no locked limits beside it; CI compares them on every
-  landing.
+- Hold at the fast corner is met by 5 ps (47 ps in release 1.0), in
+  `clock11_c8` and again in `release_11`. The worst path runs from
+  `s_pix_tdata[21]` into `u_stream_in/u_pix_buffer/third_data[21]`, whose
+  clock comes through a branch and a far-load buffer 0.21 ns after the
+  port's reference register.
 - The register mean at slow is 2.974 ns in the flow's own report of the
-  routed base (the plan's aim is under 3 ns) and 3.076 ns by the
-  sign-off command, whose extraction differs. The latest macro clock pin,
-  up to 4,300 um of wire from the clock port, bounds it: the tree stage
-  pads every group to that pin plus 1.0 ns (`runs/clock_11.rst`).
+  routed base (the plan's aim is under 3 ns) and 3.076 ns by the sign-off
+  command. At typical both read 1.939 ns. The sign-off command's note says
+  that the kit's extraction rules are nominal only and that it takes max
+  and min RC as their capacitance times 1.12 and 0.88, while the flow's
+  report reads the nominal extraction at every corner; that fits the
+  differences at slow (+0.102 ns) and fast (-0.050 ns). The aim by the
+  sign-off command's figure then needs a flow mean near 2.9 ns. The latest macro clock pin, up to
+  4,300 um of wire from the clock port, bounds it: the tree stage pads every
+  group to that pin plus 1.0 ns (`runs/clock_11.rst`).
+- `signoff run --release` does not run the kit's extra DRC rules on a
+  block of this size; the plain sign-off runs of `release_11` ran them and
+  found no violation.
 - Repair buffers on data nets (6,927 cells, 2.05 mW, of which 0.38 mW is
   their own internal power) were read by class and by the nets they drive
   (`runs/clock11_c8.rst`); no placement change was made to take them back.
@@ -198,7 +200,7 @@ Open:
   proof (`runs/revb_bench.rst`).
 
 `doc/integration.rst` holds the integration notes with the figures of
-`clock11_c8`.
+`clock11_c8`, which `release_11` repeated.
 
 Tools
 -----
