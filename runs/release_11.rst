@@ -29,8 +29,8 @@ beside it from 03:44 (see below).
 A fault of the run's operation, not of the design
 -------------------------------------------------
 
-At 03:44, with both sign-off runs of ``make`` in their ``drc`` steps, the two
-``--release`` runs were started beside them, three jobs each. The machine
+At 03:44, with both sign-off runs of ``make`` past their simulation checks,
+the two ``--release`` runs were started beside them, three jobs each. The machine
 (47 GB, no swap) ran out of memory, and the kernel's OOM killer ended
 revision B's sign-off process of ``make`` (8 GB) at 1,740 s, after its
 ``rtl`` check. ``scripts/signoff.sh`` counted it as a failed check, so
@@ -39,14 +39,16 @@ revision B's sign-off process of ``make`` (8 GB) at 1,740 s, after its
   signoff: revb: 5 passed, 1 failed
   signoff: revb did not run (no build/signoff_own/revb.status)
 
-The ``--release`` run of ``tnr_eco`` was stopped at once, and the orphaned
-``drc`` steps of the killed run were ended and their two partial marker
-files deleted. Revision B's step was then run again by the same recipe
+The ``--release`` run of ``tnr_eco`` was stopped when the kill was found,
+at 04:10. Revision B's step was then run again by the same recipe
 (``SIGNOFF_JOBS=7 bash scripts/signoff.sh revb``, which ``make
 signoff-revb`` runs) on the unchanged databases, followed by ``bash
 scripts/signoff.sh summary``; and ``signoff run signoff/tnr_eco.toml
---release`` was started again once the base's run had ended. No input of
-either layout changed. From now on, a ``--release`` run waits for the
+--release`` was started again once the base's run had ended. Two ``drc``
+steps of the killed run (extra rules) had gone on without their parent and
+wrote their marker files into the rerun's folder, which the rerun had
+emptied; they were ended at 04:44, before the rerun's own ``drc`` began, and
+the two files were deleted. No input of either layout changed. From now on, a ``--release`` run waits for the
 release run's sign-off steps to end.
 
 Verdicts
