@@ -549,7 +549,29 @@ Where requests meet
    * - Macro read and write of one address in one cycle
      - Never issued. Each memory wrapper holds an assertion that fails if
        it happens.
+   * - Read and write of one single-port line memory in one cycle (derivative
+       SP)
+     - Never issued: reads come at odd-column steps and writes at
+       even-column steps. The line-buffer unit asserts it on each macro's
+       separate requests.
    * - Beats of the next frame during ``DRAIN`` or ``RESOLVE``
      - Not taken: ``tready`` is low until ``WAIT_SOF``.
    * - A stream that restarts in mid-frame after a core reset
      - Beats are dropped on each stream separately until its own ``tuser``.
+
+Derivative SP
+-------------
+
+The derivative (``designs/tnr_sp.json``) has the same ports, pin order,
+clocks, handshakes, step timing, latency, register map and reset behaviour
+as release 1.1, cycle for cycle, so everything above applies to it
+unchanged, and the same testbench and reference model judge both. Only its
+eight line memories differ: they are single-port 512x64 macros, read ahead
+at odd-column steps and written at even-column steps (the specification,
+Derivative SP). Nothing of this is visible at the ports.
+
+A core reset in mid-row leaves the line memories with the rows written
+before it, and no write is made after it. No row reads them before they are
+rewritten, since every frame starts at row 0 after ``INIT`` and each row reads
+only rows of its own frame, the middle row from row 2 on and the top row from
+row 4 on.

@@ -458,3 +458,157 @@ on ``clk_ring``; no chain mixes clocks or ends on a synchronizer's first
 stage. A chain's last register times its scan output, so it is one clocked
 straight from the clock port wherever the chain holds one, since those hang
 on a balanced tap rather than inside a clock gate's tree.
+
+Derivative SP
+-------------
+
+The derivative is the same block in about a fifth less area, for a chip that
+has no room for release 1.1's outline. It is built from
+``designs/tnr_sp.json``, whose file list has ``rtl/tnr_line_buffers_sp.sv``
+in place of ``rtl/tnr_line_buffers.sv``. Both files hold the module
+``tnr_line_buffers`` with the same ports, so no define or parameter selects
+the derivative, and release 1.1's netlist and databases rebuild unchanged.
+Function, ports, pin sides and order, clocks, modes, port budgets, scan and
+resets are those of release 1.1, and the same testbench runs on both designs
+cycle for cycle. The reference model is cycle-exact at the ports, which do not
+change, so it serves both designs unchanged.
+
+Line memories
+~~~~~~~~~~~~~
+
+``lb_cur_0`` to ``lb_cur_3`` and ``lb_ref_0`` to ``lb_ref_3`` become
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um (0.150 mm2 against
+0.264 mm2 for the 2P 1024x32). Word ``j`` holds pair columns ``2j`` (bits 0 up) and ``2j+1``, so
+512 words hold 2,048 pixels. The current buffers use 48 of the 64 bits under
+the write mask, the reference buffers all 64. The other six macros do not
+change, and macro area falls from 3.513 to 2.601 mm2.
+
+Line-buffer schedule
+~~~~~~~~~~~~~~~~~~~~
+
+A single-port macro takes one access a cycle, and a step can come in every
+cycle. In row ``r`` with phase ``p = r mod 4``, buffer ``p`` is read for row
+``r-4`` and written with row ``r``, buffer ``p+2`` is read for row ``r-2``,
+and buffer ``p+1`` is idle. Buffer ``p+3`` holds row ``r-1``. With ``P`` pair
+columns and ``M = P/2`` words a row, the accesses are fixed by the column's
+parity, so they hold under any stall pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+   * - odd column ``2j+1``, ``j < M-1``
+     - word ``j+1`` of buffers ``p`` and ``p+2`` read ahead
+   * - last column ``P-1``
+     - word 0 of buffers ``p+1`` and ``p+3``, the next row's, read ahead
+   * - even column ``2j+2``
+     - word ``j`` of buffer ``p`` written with columns ``2j`` and ``2j+1``
+   * - column 0 of row ``r+1``
+     - word ``M-1`` of buffer ``p`` written with row ``r``'s last two
+       columns
+
+A pair is written at the step after the input step that completed it, which
+is always at an even column. At a row's end that step is the next row's
+first, and it can be a flush step: row ``H``'s first step writes row
+``H-1``'s last word. The write is therefore enabled by the input step that
+completed the pair (``pair_ready``), not by the current step. Reads come only
+at odd columns and writes only at even ones, so a macro never gets both in one
+cycle. The unit asserts this for each macro on its separate read and write
+requests, before the wrapper merges them into one enable, since the merged
+enable would hide a clash and the kit's model returns plausible old data.
+
+The read-ahead word is taken into a register at the next step (an even
+column), through a four-way select of the row's phase, and serves that column
+and the next. Word ``j`` of buffer ``p`` is read for row ``r-4`` at column
+``2j-1`` (or at row ``r-1``'s last step for ``j = 0``) and overwritten at
+column ``2j+2``, so it is always read before it is written. ``W`` is a
+multiple of 16 from 32 to 2048, so every row has an even number of pair
+columns and at least eight words. A write with ``A_REN`` low leaves
+``A_DOUT`` as it was in the kit's model, and the registers hold the data in
+any case.
+
+A core reset in mid-row clears ``pair_ready``, so no write follows the reset,
+and leaves the memories with the rows written so far. No row reads them before
+they are rewritten: after ``INIT`` a frame starts at row 0, and each row reads
+only rows of its own frame (``read_select`` selects the middle row from row 2
+on and the top row from row 4 on).
+
+The unit holds 349 registers against release 1.1's 296: the input pair (56)
+as before, the even column of the write pair (56), its word address and
+phase, ``pair_ready``, the column parity, and the four read-ahead words
+(224), which take the place of release 1.1's capture registers. Two clock
+gates, opened at odd and at even steps, clock the write pair and the
+read-ahead words.
+
+Floorplan
+~~~~~~~~~
+
+Only three 784 um macros fit across the core, so the eight line memories
+take three rows and the block has five macro rows. A band faces at most two
+rows, so the rows stand, from the south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros
+     - Pins
+     - Faces
+   * - 1
+     - ``lb_cur_0`` to ``lb_cur_2``
+     - south (R0)
+     - south band
+   * - 2
+     - ``lb_ref_0`` to ``lb_ref_2``
+     - north (MX)
+     - band 1
+   * - 3
+     - ``lb_cur_3``, ``lb_ref_3``
+     - south (R0)
+     - band 1
+   * - 4
+     - ``label_row``, ``merge_table``, ``region_stats``
+     - north (MX)
+     - band 2
+   * - 5
+     - ``label_map_0``, ``label_map_1``, ``ghost_mask``
+     - south (R0)
+     - band 2
+
+Rows 1 and 2, and rows 3 and 4, stand back to back with 20 um between them
+for the macro grid. Rows 1 and 2 hold three macros each with four equal
+channels, and the four streams' pins are centred under them. Row 3 takes
+columns 1 and 2, and rows 4 and 5 are packed to the east with the same
+channel, so the west ends of rows 3 to 5 hold the register file and the
+north pins. The bands share the height left by the macros (1,335.85 um with
+the two gaps) in the ratio 150:440:185:70 (south, band 1, band 2, north).
+The south band is deeper than release 1.1's, since it holds the pin logic of
+row 1 besides the stream buffers. ``flow/macros_tnr_sp.tcl`` and
+``flow/floorplan_tnr_sp.tcl`` hold this stack; the rest of the floorplan,
+grid and tree scripts are shared with release 1.1.
+
+The first outline takes release 1.1's 0.9246 mm2 of routed cells and the
+new registers, 0.93 mm2, with the macros' 2.6009 mm2 at 53%, so
+``CORE_AREA`` is 6.662 mm2. This gives a die of 3,079.80 x 2,199.96 um
+(6.776 mm2, against 7.0 mm2 allowed) and channels of 175.9 um. The outline
+is fixed again from the derivative's placed area plus the growth of tree
+and repair that its first full pass measures, before closure.
+
+Clocking and power
+~~~~~~~~~~~~~~~~~~
+
+The tree is plan 1.1 on the new outline: a trunk to each band and to the
+west end of rows 3 and 4, balanced taps, the early macro branch with one
+entry for each of the five rows, and band 2's leaves at six loads or fewer.
+The aims stay those of release 1.1: a macro clock lead of 1.1 to 1.6 ns and a
+register mean under 3.0 ns at slow. The 1P 512x64 reads in 6.42 to 6.73 ns
+at slow (7.55 ns for the 2P) and needs 1.05 ns of data hold at slow and
+0.41 ns at fast, which the lead covers.
+
+A set of line memories (current or reference) takes 1.5 accesses a step
+against 3 for the 2P macros, but a 64-bit access costs more (typical: 68.9
+pJ read and 80.0 pJ write, against 48.3 and 58.9 pJ for a 2P port), so their
+energy falls by about 30%. The power budget takes the line memories at 0.70
+of release 1.1's share, less the clock power of the new registers; these
+are estimates until the derivative's sign-off power run.
