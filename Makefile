@@ -13,9 +13,21 @@ FORCE:
 
 # flow settings
 include flow/config.mk
+
+# Each design builds in a folder of its own: release 1.1 in build/, the
+# derivative in build/tnr_sp/. Any target with the prefix sp- is the same
+# target for the derivative, for example make sp-place or make sp-signoff.
+BUILD_DIR := $(if $(filter tnr,$(VARIANT)),build,build/$(VARIANT))
+SIGNOFF_CONFIG := signoff/$(VARIANT).toml
+SIGNOFF_ECO_CONFIG := signoff/$(VARIANT)_eco.toml
+MACRO_SCRIPTS := flow/macros.tcl flow/macros_$(VARIANT).tcl
+export BUILD_DIR
+
+sp-%: FORCE
+	$(MAKE) VARIANT=tnr_sp $*
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 export FLOW_DIR := $(CURDIR)/flow
-export RESULTS_DIR := $(CURDIR)/build/flow
+export RESULTS_DIR := $(CURDIR)/$(BUILD_DIR)/flow
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 STAMP_DIR := $(RESULTS_DIR)/stamps
@@ -39,7 +51,7 @@ endef
 
 # synthesis
 SYNTH_SETTINGS := DESIGN_JSON SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS
-SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk $(ADDITIONAL_LIBS)
+SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk flow/$(VARIANT).mk $(ADDITIONAL_LIBS)
 
 $(STAMP_DIR)/synth: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -52,7 +64,7 @@ synth: $(SYNTH_ODB)
 
 # floorplan and power grid
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_AREA DIE_ASPECT_RATIO CORE_MARGIN MACRO_HALO REMOVE_ABC_BUFFERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-FLOORPLAN_INPUTS = $(ORFS_RESULTS)/1_2_yosys.v flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl
+FLOORPLAN_INPUTS = $(ORFS_RESULTS)/1_2_yosys.v flow/common.tcl flow/floorplan.tcl flow/floorplan_$(VARIANT).tcl flow/pins.tcl $(MACRO_SCRIPTS)
 PDN_INPUTS = $(RESULTS_DIR)/2_floorplan.odb flow/common.tcl flow/pdn.tcl
 
 $(STAMP_DIR)/floorplan: $(SYNTH_ODB) FORCE
@@ -73,7 +85,7 @@ floorplan: $(RESULTS_DIR)/2_pdn.odb
 # placement
 PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_RING
 GLOBAL_PLACE_INPUTS = $(RESULTS_DIR)/2_pdn.odb flow/common.tcl flow/global_place.tcl flow/scan.tcl $(SDC_FILE)
-PLACE_INPUTS = $(RESULTS_DIR)/3_1_global_place.odb flow/common.tcl flow/macros.tcl flow/place.tcl flow/spares.tcl $(SDC_FILE)
+PLACE_INPUTS = $(RESULTS_DIR)/3_1_global_place.odb flow/common.tcl $(MACRO_SCRIPTS) flow/place.tcl flow/spares.tcl $(SDC_FILE)
 REPORT_INPUTS = $(RESULTS_DIR)/3_place.odb flow/common.tcl flow/report.tcl $(SDC_FILE)
 MODES := func shift
 
@@ -102,8 +114,8 @@ place: $(RESULTS_DIR)/3_place.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/timing_
 # CLOCK_PLAN picks release 1.1's tree or release 1.0's (flow/cts.tcl).
 CLOCK_PLAN ?= 1.1
 export CLOCK_PLAN
-CTS_INPUTS = $(RESULTS_DIR)/3_place.odb flow/common.tcl flow/macros.tcl flow/clock_lead.tcl flow/clock_trunk.tcl flow/cts.tcl $(SDC_FILE)
-STAGE_REPORT_INPUTS = flow/common.tcl flow/macros.tcl flow/clock_lead.tcl flow/stage_report.tcl $(SDC_FILE)
+CTS_INPUTS = $(RESULTS_DIR)/3_place.odb flow/common.tcl $(MACRO_SCRIPTS) flow/clock_lead.tcl flow/clock_trunk.tcl flow/cts.tcl $(SDC_FILE)
+STAGE_REPORT_INPUTS = flow/common.tcl $(MACRO_SCRIPTS) flow/clock_lead.tcl flow/stage_report.tcl $(SDC_FILE)
 
 $(STAMP_DIR)/cts: $(RESULTS_DIR)/3_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS),MACRO_HALO CLOCK_PLAN)
@@ -158,7 +170,7 @@ $(STAMP_DIR)/eco_$(2): $(RESULTS_DIR)/$(1).odb FORCE
 
 $(RESULTS_DIR)/$(2).odb: $(STAMP_DIR)/eco_$(2)
 	@mkdir -p $(LOG_DIR)
-	-signoff run signoff/tnr.toml -j $(NUM_CORES) -D final=$(1) --only parasitics \
+	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D final=$(1) --only parasitics \
 	  --out $(RESULTS_DIR)/parasitics_$(1) > $(LOG_DIR)/$(2)_parasitics.log 2>&1
 	test -s $(RESULTS_DIR)/parasitics_$(1)/parasitics/slow_1p08V_125C.spef
 	test -s $(RESULTS_DIR)/parasitics_$(1)/parasitics/fast_1p32V_m40C.spef
@@ -205,7 +217,7 @@ $(eval $(call stream_gds,$(RESULTS_DIR)))
 route: $(RESULTS_DIR)/6_final.gds $(foreach mode,$(MODES),$(REPORTS_DIR)/6_final_$(mode).txt)
 
 # hand-off views
-VIEWS_DIR := $(CURDIR)/build/views
+VIEWS_DIR := $(CURDIR)/$(BUILD_DIR)/views
 VIEWS_OPENROAD := openroad -no_init -exit -threads 2
 export VIEWS_DIR
 export VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -222,7 +234,7 @@ VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_PARASITICS)/$(corner).spef
 
 $(foreach corner,$(VIEW_CORNERS),$(FINAL_PARASITICS)/$(corner).spef) &: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p $(LOG_DIR)
-	-signoff run signoff/tnr.toml -j 2 -D final=6_final --only parasitics \
+	-signoff run $(SIGNOFF_CONFIG) -j 2 -D final=6_final --only parasitics \
 	  --out $(RESULTS_DIR)/parasitics_6_final > $(LOG_DIR)/6_final_parasitics.log 2>&1
 	$(foreach corner,$(VIEW_CORNERS),test -s $(FINAL_PARASITICS)/$(corner).spef && ) true
 
@@ -280,13 +292,13 @@ $(3)/SHA256SUMS: $(addprefix $(3)/,$(VIEW_NAMES))
 endef
 
 # revision A, the base, and revision B, the metal ECO on it
-REVB_PARASITICS := $(CURDIR)/build/flow_revb/parasitics_6_final/parasitics
+REVB_PARASITICS := $(CURDIR)/$(BUILD_DIR)/flow_revb/parasitics_6_final/parasitics
 $(eval $(call view_rules,base,$(RESULTS_DIR),$(VIEWS_DIR),$(VIEWS_PARASITICS)))
-$(eval $(call view_rules,revb,$(CURDIR)/build/flow_revb,$(CURDIR)/build/views_revb,$(REVB_PARASITICS)))
+$(eval $(call view_rules,revb,$(CURDIR)/$(BUILD_DIR)/flow_revb,$(CURDIR)/$(BUILD_DIR)/views_revb,$(REVB_PARASITICS)))
 
 .PHONY: views views-revb
 views: $(VIEWS_DIR)/SHA256SUMS
-views-revb: $(CURDIR)/build/views_revb/SHA256SUMS
+views-revb: $(CURDIR)/$(BUILD_DIR)/views_revb/SHA256SUMS
 
 # checks
 .PHONY: check-floorplan flow-ci
@@ -309,12 +321,12 @@ four-state: $(SYNTH_ODB)
 	bash scripts/four_state.sh $(ORFS_RESULTS)/1_2_yosys.v
 
 # revision B from the patches in eco/, built and run in build/eco
-ECO_DIR := $(CURDIR)/build/eco
+ECO_DIR := $(CURDIR)/$(BUILD_DIR)/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_ORFS := $(ECO_DIR)/orfs
 ECO_SYNTH_ODB := $(ECO_ORFS)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_synth.odb
-ECO_SOURCE_INPUTS = $(shell git ls-files rtl model tb tests doc design.json) $(wildcard eco/*.patch) scripts/eco_bench.sh
-design_files = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(1))
+ECO_SOURCE_INPUTS = $(shell git ls-files rtl model tb tests doc design.json designs) $(wildcard eco/*.patch) scripts/eco_bench.sh
+design_files = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(sys.argv[2], f) for f in d["files"]))' $(1) $(2))
 
 .PHONY: eco-bench
 eco-bench:
@@ -325,19 +337,19 @@ $(STAMP_DIR)/eco_source: FORCE
 
 # the copy's own design.json, and build/eco/design.json with its paths named
 # from the project's root, for the sign-off command
-$(ECO_SOURCE)/design.json $(ECO_DIR)/design.json &: $(STAMP_DIR)/eco_source
+$(ECO_SOURCE)/$(DESIGN_FILE) $(ECO_DIR)/design.json &: $(STAMP_DIR)/eco_source
 	bash scripts/eco_bench.sh --source-only
 
 .PHONY: eco-source
-eco-source: $(ECO_SOURCE)/design.json $(ECO_DIR)/design.json
+eco-source: $(ECO_SOURCE)/$(DESIGN_FILE) $(ECO_DIR)/design.json
 
 # The patched copy's file list is read when the recipe runs, after the copy
 # is made, so a file that a patch adds is hashed too.
-$(STAMP_DIR)/eco_synth: $(ECO_SOURCE)/design.json FORCE
-	$(call stamp,$(call design_files,$(ECO_SOURCE)/design.json) flow/config.mk $(ADDITIONAL_LIBS),$(SYNTH_SETTINGS))
+$(STAMP_DIR)/eco_synth: $(ECO_SOURCE)/$(DESIGN_FILE) FORCE
+	$(call stamp,$(call design_files,$(ECO_SOURCE)/$(DESIGN_FILE),$(ECO_SOURCE)) flow/config.mk flow/$(VARIANT).mk $(ADDITIONAL_LIBS),$(SYNTH_SETTINGS))
 
 $(ECO_SYNTH_ODB): $(STAMP_DIR)/eco_synth
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(ECO_SOURCE)/design.json \
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(ECO_SOURCE)/$(DESIGN_FILE) DESIGN_ROOT=$(ECO_SOURCE) \
 	  WORK_HOME=$(ECO_ORFS) clean_synth synth
 
 .PHONY: eco-synth
@@ -347,7 +359,7 @@ eco-synth: $(ECO_SYNTH_ODB)
 # rebuilt, and the stage fails where more than ECO_LIMIT cells are added,
 # moved or resized.
 ECO_BASE := $(RESULTS_DIR)/6_final.odb
-ECO_RESULTS := $(CURDIR)/build/flow_revb
+ECO_RESULTS := $(CURDIR)/$(BUILD_DIR)/flow_revb
 ECO_LIMIT := 250
 
 $(STAMP_DIR)/eco_route: $(ECO_BASE) FORCE
@@ -367,7 +379,7 @@ $(eval $(call stream_gds,$(ECO_RESULTS)))
 # change other spares or diodes, and the list is then derived again.
 $(ECO_RESULTS)/eco_cells.txt: $(ECO_RESULTS)/6_final.odb FORCE
 	python3 scripts/eco_count.py $(ECO_BASE) $< --limit $(ECO_LIMIT) --changed $@.new \
-	  --frozen signoff/tnr_eco.toml | tee $(ECO_RESULTS)/logs/6_eco_cells.log
+	  --frozen $(SIGNOFF_ECO_CONFIG) | tee $(ECO_RESULTS)/logs/6_eco_cells.log
 	mv $@.new $@
 
 .PHONY: eco-route
@@ -379,7 +391,7 @@ $(ECO_RESULTS)/reports/6_eco_timing.txt: REPORTS_DIR := $(ECO_RESULTS)/reports
 $(ECO_RESULTS)/reports/6_eco_timing.txt: LOG_DIR := $(ECO_RESULTS)/logs
 $(foreach corner,$(VIEW_CORNERS),$(REVB_PARASITICS)/$(corner).spef) &: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(ECO_RESULTS)/logs
-	-signoff run signoff/tnr_eco.toml -j 2 --only parasitics \
+	-signoff run $(SIGNOFF_ECO_CONFIG) -j 2 --only parasitics \
 	  --out $(ECO_RESULTS)/parasitics_6_final > $(ECO_RESULTS)/logs/6_eco_parasitics.log 2>&1
 	$(foreach corner,$(VIEW_CORNERS),test -s $(REVB_PARASITICS)/$(corner).spef && ) true
 
@@ -393,8 +405,8 @@ eco-timing: $(ECO_RESULTS)/reports/6_eco_timing.txt
 # power
 # The tree stage's estimate reads the workload's activity from a sign-off
 # run; the breakdown reads a sign-off run's power table and extraction.
-TREE_POWER_ACTIVITY ?= build/signoff/tnr/activity/activity.tcl
-POWER_RUN ?= build/signoff/tnr
+TREE_POWER_ACTIVITY ?= build/signoff/$(VARIANT)/activity/activity.tcl
+POWER_RUN ?= build/signoff/$(VARIANT)
 
 .PHONY: tree-power power-breakdown
 tree-power: $(RESULTS_DIR)/4_cts.odb

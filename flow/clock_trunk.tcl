@@ -3,30 +3,16 @@ set core [$block getCoreArea]
 set halo $::env(MACRO_HALO)
 
 # logic regions
-# One region for each logic band between the macro rows, and one for the
-# west end of row 3, which holds the register file. Sinks in a channel
-# between macros belong to the nearest region.
-lassign [row_span 1] row1_bottom row1_top
-lassign [row_span 2] row2_bottom row2_top
-lassign [row_span 3] row3_bottom row3_top
-lassign [row_span 4] row4_bottom row4_top
+# Sinks in a channel between macros belong to the nearest region.
 set macro_west {}
-set row3_west {}
 foreach {row orientation names} $macro_rows {
   foreach name $names {
-    set west [microns [[[find_macro [dict get $masters $name] $name] getBBox] xMin]]
-    lappend macro_west $west
-    if {$row == 3} { lappend row3_west $west }
+    lappend macro_west [microns [[[find_macro [dict get $masters $name] $name] getBBox] xMin]]
   }
 }
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
-set regions [dict create \
-  south [list $core_left [microns [$core yMin]] $core_right $row1_bottom] \
-  band1 [list $core_left $row1_top $core_right $row2_bottom] \
-  west [list $core_left $row2_top [tcl::mathfunc::min {*}$row3_west] $row3_top] \
-  band2 [list $core_left $row3_top $core_right $row4_bottom] \
-  north [list $core_left $row4_top $core_right [microns [$core yMax]]]]
+set regions [clock_regions]
 
 proc box_distance {box x y} {
   lassign $box left bottom right top

@@ -3,14 +3,18 @@ export DESIGN_NICKNAME = tnr
 export PLATFORM = ihp-sg13g2
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-DESIGN_JSON ?= $(PROJECT_DIR)/design.json
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MASTERS = RM_IHPSG13_2P_1024x32_c2_bm_bist \
-               RM_IHPSG13_1P_1024x64_c2_bm_bist \
-               RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# design: tnr, release 1.1, or tnr_sp, the derivative with single-port line
+# memories; flow/VARIANT.mk holds its sources, macros and outline
+VARIANT ?= tnr
+export VARIANT
+include $(PROJECT_DIR)/flow/$(VARIANT).mk
 
 # sources
-export VERILOG_FILES := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(abspath $(DESIGN_JSON)))
+# A design file names its files from DESIGN_ROOT, by default its own folder.
+DESIGN_ROOT ?= $(dir $(abspath $(DESIGN_JSON)))
+export VERILOG_FILES := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(sys.argv[2], f) for f in d["files"]))' $(abspath $(DESIGN_JSON)) $(abspath $(DESIGN_ROOT)))
 export SDC_FILE = $(PROJECT_DIR)/flow/tnr.sdc
 
 # macros
@@ -33,10 +37,6 @@ export NUM_CORES = 8
 
 # floorplan
 export CORE_UTILIZATION = 53
-# Frozen outline: 0.9246 mm2 of routed cells (fill aside) and 3.5135 mm2 of
-# macros at 53%. The routed cells are the scan netlist's 0.6882 mm2 plus 34%
-# for spares, the tree, repair and hold buffers.
-export CORE_AREA = 8374000
 export DIE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 10
 export MACRO_HALO = 20

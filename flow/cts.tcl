@@ -120,8 +120,7 @@ repair_clock_nets -max_wire_length [expr {$plan eq "1.0" ? 500 : 1000}]
 # placed on the same spot, so that the moved sinks keep their latency.
 proc band2_leaves {} {
   set block [ord::get_db_block]
-  set bottom [lindex [row_span 3] 1]
-  set top [lindex [row_span 4] 0]
+  lassign [band_span band2] bottom top
   set found {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

@@ -38,13 +38,10 @@ if {$netlist_utilization > $::env(CORE_UTILIZATION)} {
 }
 
 # core size
-# The kit's macros are 685.49 x 385.37 um (2P 1024x32), 784.48 x 336.46 um
-# (1P 1024x64) and 416.64 x 191.34 um (1P 512x32), 3.51 mm2 for all fourteen.
 # The die, core plus margin, is held at the aspect ratio: with w = a (h + 2m) - 2m and
-# w h = area, h solves a h^2 + 2 (a - 1) m h - area = 0. The macro rows keep
-# their heights (three of 385.37, one of 336.46, and a 20 um gap between rows
-# 2 and 3), and the four logic bands share the rest in the ratio 110:600:190:80
-# (south, band 1, band 2, north).
+# w h = area, h solves a h^2 + 2 (a - 1) m h - area = 0. The core height is
+# rounded to whole rows, so that the core keeps its frozen area to within one
+# row; the north band takes up the rounding.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite CoreSite]
   if {$site ne "NULL"} break
@@ -54,6 +51,10 @@ set row_height [microns [$site getHeight]]
 set margin [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set aspect $::env(DIE_ASPECT_RATIO)
 set height [expr {(-2.0 * ($aspect - 1) * $margin + sqrt(pow(2.0 * ($aspect - 1) * $margin, 2) + 4 * $aspect * $core_area)) / (2 * $aspect)}]
+set core_height [expr {round($height / $row_height) * $row_height}]
+set core_width [expr {round((($core_height + 2 * $margin) * $aspect - 2 * $margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
 proc macro_height {master} {
   return [microns [[[ord::get_db] findMaster $master] getHeight]]
@@ -65,30 +66,10 @@ proc row_up {value} {
   upvar #0 row_height pitch
   return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
-set power_gap 20.0
-set fixed_height [expr {3 * [macro_height $sram_2p] + [macro_height $sram_1p] + $power_gap}]
-set band_share [expr {($height - $fixed_height) / 980.0}]
-if {$band_share * 80 < $::env(MACRO_HALO) + 5 * $row_height} {
-  error "core of [format %.0f $height] um height leaves no room for the logic bands"
+proc site_snap {value} {
+  upvar #0 site_width pitch
+  return [expr {round($value / $pitch) * $pitch}]
 }
-set south_height [row_up [expr {110 * $band_share}]]
-set band1_height [row_up [expr {600 * $band_share}]]
-set band2_height [row_up [expr {190 * $band_share}]]
-
-set row_y(1) $south_height
-set row_y(2) [row_up [expr {$row_y(1) + [macro_height $sram_2p] + $band1_height}]]
-set row_y(3) [row_up [expr {$row_y(2) + [macro_height $sram_2p] + $power_gap}]]
-set row_y(4) [row_up [expr {$row_y(3) + [macro_height $sram_2p] + $band2_height}]]
-# The north band takes up the rounding of the rows above, so that the core
-# keeps its frozen area to within one row.
-set core_height [expr {round($height / $row_height) * $row_height}]
-set north_height [expr {$core_height - $row_y(4) - [macro_height $sram_1p]}]
-if {$north_height < $::env(MACRO_HALO) + 5 * $row_height} {
-  error "north band of [format %.2f $north_height] um is too low for its pins and rows"
-}
-set core_width [expr {round((($core_height + 2 * $margin) * $aspect - 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -103,41 +84,13 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# macro columns
-# Rows 1 and 2 hold four 2P macros each, with five equal channels for the
-# streams. Row 3 uses columns 1 to 3; row 4 is packed to the east with the
-# same channel, so that the west ends of rows 3 and 4 hold logic.
-set width_2p [macro_width $sram_2p]
-set channel [expr {($core_width - 4 * $width_2p) / 5}]
-if {$channel < 2 * $::env(MACRO_HALO) + 40} {
-  error "channels of [format %.1f $channel] um are too narrow"
-}
-proc site_snap {value} {
-  upvar #0 site_width pitch
-  return [expr {round($value / $pitch) * $pitch}]
-}
-for {set column 0} {$column < 4} {incr column} {
-  set column_x($column) [site_snap [expr {$channel + $column * ($width_2p + $channel)}]]
-}
-set east_x $core_width
-foreach name {ghost_mask label_map_1 label_map_0} {
-  set east_x [site_snap [expr {$east_x - $channel - [macro_width [dict get $masters $name]]}]]
-  set packed_x($name) $east_x
-}
-
-# macro placement
+# macro rows, logic bands and the anchors of the pins
+source $::env(FLOW_DIR)/floorplan_$::env(VARIANT).tcl
 foreach {row orientation names} $macro_rows {
-  set column [expr {$row == 3 ? 1 : 0}]
   foreach name $names {
     set inst [find_macro [dict get $masters $name] $name]
-    if {$row == 4} {
-      set x $packed_x($name)
-    } else {
-      set x $column_x($column)
-      incr column
-    }
     place_macro -macro_name [$inst getName] \
-      -location [list [expr {$margin + $x}] [expr {$margin + $row_y($row)}]] \
+      -location [list [expr {$margin + $macro_x($name)}] [expr {$margin + $row_y($row)}]] \
       -orientation $orientation -exact
     $inst setPlacementStatus FIRM
   }
@@ -179,8 +132,7 @@ set report [open $::env(REPORTS_DIR)/floorplan.txt w]
 puts $report [format "cell area %.0f um2, macro area %.0f um2, scan netlist utilization %.2f%%" $cell_area $macro_area $netlist_utilization]
 puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts $report [format "channel %.1f um" $channel]
-puts $report [format "bands: south %.2f, band 1 %.2f, band 2 %.2f, north %.2f um" \
-  $south_height $band1_height $band2_height $north_height]
+puts $report "bands: [join [lmap {name value} $band_heights { format "%s %.2f" $name $value }] ", "] um"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]

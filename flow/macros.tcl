@@ -1,21 +1,20 @@
-set sram_2p RM_IHPSG13_2P_1024x32_c2_bm_bist
-set sram_1p RM_IHPSG13_1P_1024x64_c2_bm_bist
-set sram_mask RM_IHPSG13_1P_512x32_c2_bm_bist
-
-# rows from the south: row, orientation, instances
-# The kit's SRAMs have all signal pins on their south edge in R0; MX turns
-# them to the north.
-set macro_rows {
-  1 MX {lb_cur_0 lb_cur_1 lb_cur_2 lb_cur_3}
-  2 R0 {lb_ref_0 lb_ref_1 lb_ref_2 lb_ref_3}
-  3 MX {label_row merge_table region_stats}
-  4 R0 {label_map_0 label_map_1 ghost_mask}
+# Instances are found by master and by the end of their name, so that the
+# wrapper hierarchy above each macro can change without editing the flow.
+proc find_macro {master name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {[regexp "(^|\[./\])${name}\[./\](g_\[a-z0-9_\]+\[./\])?u_macro\$" [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master ending in $name/u_macro, found [llength $found]"
+  }
+  return [lindex $found 0]
 }
-set masters [dict create \
-  lb_cur_0 $sram_2p lb_cur_1 $sram_2p lb_cur_2 $sram_2p lb_cur_3 $sram_2p \
-  lb_ref_0 $sram_2p lb_ref_1 $sram_2p lb_ref_2 $sram_2p lb_ref_3 $sram_2p \
-  label_row $sram_2p merge_table $sram_2p region_stats $sram_2p \
-  label_map_0 $sram_1p label_map_1 $sram_1p ghost_mask $sram_mask]
+
+# the design's macro rows and logic bands
+if {![info exists ::env(VARIANT)]} { error "VARIANT is not set: tnr or tnr_sp" }
+source $::env(FLOW_DIR)/macros_$::env(VARIANT).tcl
 
 # bottom and top of each macro row, in microns
 proc row_span {row} {
@@ -31,4 +30,14 @@ proc row_span {row} {
     }
   }
   return [list [tcl::mathfunc::min {*}$bottoms] [tcl::mathfunc::max {*}$tops]]
+}
+
+# bottom and top of a logic band, in microns; row 0 stands for the core's edge
+proc band_span {band} {
+  global logic_bands
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [dict get $logic_bands $band] below above
+  set bottom [expr {$below == 0 ? [microns [$core yMin]] : [lindex [row_span $below] 1]}]
+  set top [expr {$above == 0 ? [microns [$core yMax]] : [lindex [row_span $above] 0]}]
+  return [list $bottom $top]
 }

@@ -32,21 +32,17 @@ proc place_in_line {names layer size x y dx dy} {
 # south edge
 for {set group 0} {$group < 4} {incr group} {
   set names [lindex $south_groups $group]
-  set centre [expr {$margin + $column_x($group) - $channel / 2}]
-  set start [expr {$centre - $pin_pitch * ([llength $names] - 1) / 2.0}]
+  set start [expr {[lindex $stream_centres $group] - $pin_pitch * ([llength $names] - 1) / 2.0}]
   place_in_line $names Metal2 $vertical_size $start 0 $pin_pitch 0
 }
 
-# north edge, over the free west end of rows 3 and 4
-set free_width [expr {$packed_x(label_map_0) - $::env(MACRO_HALO)}]
-set start [expr {$margin + ($free_width - $pin_pitch * ([llength $north_pins] - 1)) / 2.0}]
+# north edge, from the core's west end
+set start [expr {$margin + ($north_free_width - $pin_pitch * ([llength $north_pins] - 1)) / 2.0}]
 place_in_line $north_pins Metal2 $vertical_size $start $die_height $pin_pitch 0
 
 # west edge
-set band1_middle [expr {$margin + $row_y(1) + [macro_height $sram_2p] + $band1_height / 2}]
-place_in_line {clk_core rst_core_n} Metal3 $horizontal_size 0 $band1_middle 0 [expr {-2 * $pin_pitch}]
-set north_middle [expr {$margin + $core_height - $north_height / 2}]
-place_in_line {clk_ring rst_ring_n} Metal3 $horizontal_size 0 $north_middle 0 [expr {-2 * $pin_pitch}]
+place_in_line {clk_core rst_core_n} Metal3 $horizontal_size 0 $core_clock_y 0 [expr {-2 * $pin_pitch}]
+place_in_line {clk_ring rst_ring_n} Metal3 $horizontal_size 0 $ring_clock_y 0 [expr {-2 * $pin_pitch}]
 
 set unplaced {}
 foreach term [$block getBTerms] {

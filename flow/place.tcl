@@ -43,14 +43,8 @@ puts $file [format "utilization %.2f%%" [expr {100 * ($cell_area + $macro_area) 
 # density per band
 # A band's density is the cell area whose centre lies in it over the row
 # area left in it after halos and cut rows.
-set core_bottom [microns [$core yMin]]
-set core_top [microns [$core yMax]]
-set bands [list \
-  "south band" $core_bottom [lindex [row_span 1] 0] \
-  "band 1" [lindex [row_span 1] 1] [lindex [row_span 2] 0] \
-  "band 2" [lindex [row_span 3] 1] [lindex [row_span 4] 0] \
-  "north band" [lindex [row_span 4] 1] $core_top]
-foreach {name bottom top} $bands {
+foreach {band name} {south "south band" band1 "band 1" band2 "band 2" north "north band"} {
+  lassign [band_span $band] bottom top
   set row_area 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]

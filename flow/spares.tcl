@@ -21,8 +21,9 @@ proc connect_supply {inst} {
 }
 
 # labeler centre within band 2
-set band_bottom [expr {[lindex [row_span 3] 1] + $::env(MACRO_HALO) + 5}]
-set band_top [expr {[lindex [row_span 4] 0] - $::env(MACRO_HALO) - 5}]
+lassign [band_span band2] band_bottom band_top
+set band_bottom [expr {$band_bottom + $::env(MACRO_HALO) + 5}]
+set band_top [expr {$band_top - $::env(MACRO_HALO) - 5}]
 set sum_x 0.0
 set count 0
 foreach inst [$block getInsts] {

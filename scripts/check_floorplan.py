@@ -19,15 +19,29 @@ except ImportError:
 
 CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "config.mk")
 
-# pins that face each band: north or south, by instance name
-MACRO_PINS = {
-    r"lb_cur_[0-3]": "north",
-    r"lb_ref_[0-3]": "south",
-    r"label_row|merge_table|region_stats": "north",
-    r"label_map_[01]|ghost_mask": "south",
+# Each design's macro rows from the south, and the side that their pins
+# face, by instance name. VARIANT names the design, tnr by default.
+DESIGNS = {
+    "tnr": [
+        (r"lb_cur_[0-3]", "north"),
+        (r"lb_ref_[0-3]", "south"),
+        (r"label_row|merge_table|region_stats", "north"),
+        (r"label_map_[01]|ghost_mask", "south"),
+    ],
+    "tnr_sp": [
+        (r"lb_cur_[0-2]", "south"),
+        (r"lb_ref_[0-2]", "north"),
+        (r"lb_cur_3|lb_ref_3", "south"),
+        (r"label_row|merge_table|region_stats", "north"),
+        (r"label_map_[01]|ghost_mask", "south"),
+    ],
 }
-MACRO_ROWS = [r"lb_cur_[0-3]", r"lb_ref_[0-3]", r"label_row|merge_table|region_stats",
-              r"label_map_[01]|ghost_mask"]
+VARIANT = os.environ.get("VARIANT", "tnr")
+if VARIANT not in DESIGNS:
+    print(f"check_floorplan: no design {VARIANT}")
+    sys.exit(1)
+MACRO_PINS = dict(DESIGNS[VARIANT])
+MACRO_ROWS = [pattern for pattern, _ in DESIGNS[VARIANT]]
 MACRO_COUNT = 14
 
 
@@ -315,7 +329,7 @@ def main():
             check.expect(count[clock] == expected, f"{count[clock]} scan chains on {clock}, expected {expected}")
         scan_note = "chains " + " ".join(sorted(lengths, key=lambda text: int(text.split(":")[0])))
 
-    print(f"check_floorplan: {sys.argv[1]}")
+    print(f"check_floorplan: {VARIANT}, {sys.argv[1]}")
     print(f"  utilization {utilization:.2f}%, die aspect {ratio:.3f}, {len(macros)} macros, "
           f"{len(cells)} placed cells")
     print(f"  scan: {scan_note}")

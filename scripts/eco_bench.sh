@@ -15,7 +15,13 @@ set -eu
 cd "$(dirname "$0")/.."
 root=$PWD
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=build/eco
+
+# VARIANT names the design: tnr (release 1.1) by default, or tnr_sp
+case ${VARIANT:-tnr} in
+tnr) out=build/eco; design_file=design.json ;;
+tnr_sp) out=build/tnr_sp/eco; design_file=designs/tnr_sp.json ;;
+*) echo "eco_bench.sh: no design $VARIANT"; exit 2 ;;
+esac
 source=$out/src
 patches="rtl model cases tb doc"
 
@@ -33,7 +39,7 @@ fi
 # patched copy
 rm -rf "$source" "$out/design.json"
 mkdir -p "$source" "$out/logs"
-git ls-files -z rtl model tb tests doc design.json | tar --null -T - -cf - | tar -x -C "$source"
+git ls-files -z rtl model tb tests doc design.json designs | tar --null -T - -cf - | tar -x -C "$source"
 for name in $patches; do
     patch -p1 -d "$source" --batch --forward --fuzz=0 --no-backup-if-mismatch -s < "eco/$name.patch"
 done
@@ -51,13 +57,13 @@ fi
 # sign-off command reads them from the project's root: the same file with
 # the copy's folder put in front of each path of the copy, and each bench
 # run told where the copy's cases are; the flow's files are the base's
-python3 - "$source" "$out/design.json" <<'RELOCATE'
+python3 - "$source" "$out/design.json" "$design_file" <<'RELOCATE'
 import json
 import os
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
-design = json.load(open(os.path.join(source, "design.json")))
+source, target, design_file = sys.argv[1], sys.argv[2], sys.argv[3]
+design = json.load(open(os.path.join(source, design_file)))
 
 
 def moved(path):
@@ -103,7 +109,7 @@ fi
 # the base RTL runs against the same cases and the same bench, to show where
 # the revisions part
 if [ "$rtl" = base ]; then
-    design=design.json
+    design=$design_file
 else
     design=$out/design.json
 fi
@@ -123,7 +129,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --top-module tnr_tb -Mdir "$objects" -o tnr_tb \
     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$out/sg13g2_slgcp_1.v" \
+    "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$out/sg13g2_slgcp_1.v" \
     $files "$source/tb/tnr_tb.sv" > "$out/build_$rtl.log" 2>&1 || { tail -30 "$out/build_$rtl.log"; exit 1; }
 
 # a run passes only on the bench's own pass line; runs go from the project's

@@ -3,13 +3,21 @@
 # design, then the project's own checks on it; keeps going after a failure
 # and writes the counts to build/signoff_own/REVISION.status.
 # signoff.sh summary: the two revisions' counts, failing unless both ran and
-# passed.
+# passed. VARIANT names the design, tnr (release 1.1, in build/) by default
+# or tnr_sp (the derivative, in build/tnr_sp/).
 set -u
 cd "$(dirname "$0")/.."
 
 revision=${1:?usage: signoff.sh base|revb|summary}
 jobs=${SIGNOFF_JOBS:-7}
-out=build/signoff_own
+variant=${VARIANT:-tnr}
+case $variant in
+tnr) build=build ;;
+tnr_sp) build=build/tnr_sp ;;
+*) echo "signoff.sh: no design $variant"; exit 2 ;;
+esac
+export VARIANT=$variant
+out=$build/signoff_own
 mkdir -p "$out"
 
 if [ "$revision" = summary ]; then
@@ -27,7 +35,7 @@ if [ "$revision" = summary ]; then
     done
     # both runs rewrite runs/signoff.csv: each revision's rows must be there
     if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-        for name in tnr tnr_eco; do
+        for name in "$variant" "${variant}_eco"; do
             grep -q "^$name," runs/signoff.csv || { echo "signoff: runs/signoff.csv has no rows of $name"; status=1; }
         done
     fi
@@ -35,8 +43,8 @@ if [ "$revision" = summary ]; then
 fi
 
 case $revision in
-base) config=signoff/tnr.toml; database=build/flow/6_final.odb ;;
-revb) config=signoff/tnr_eco.toml; database=build/flow_revb/6_final.odb ;;
+base) config=signoff/$variant.toml; database=$build/flow/6_final.odb ;;
+revb) config=signoff/${variant}_eco.toml; database=$build/flow_revb/6_final.odb ;;
 *) echo "signoff.sh: no revision $revision"; exit 2 ;;
 esac
 rm -f "$out/$revision.status" "$out/$revision.summary"
@@ -74,12 +82,12 @@ fi
 run_check signoff signoff run "$config" -j "$jobs" "${record[@]}"
 
 # scan shift through every chain of the routed netlist
-run_check scan_flush env SCAN_FLUSH_OUT="build/scan_flush_$revision" \
-    bash scripts/scan_flush.sh "$database" build/flow/scan_chains.def
+run_check scan_flush env SCAN_FLUSH_OUT="$build/scan_flush_$revision" \
+    bash scripts/scan_flush.sh "$database" "$build/flow/scan_chains.def"
 
 # four-state simulation of the routed netlist
 run_check final_netlist final_netlist
-run_check four_state env FOUR_STATE_OUT="build/four_state_$revision" \
+run_check four_state env FOUR_STATE_OUT="$build/four_state_$revision" \
     bash scripts/four_state.sh "$out/6_final_$revision.v"
 
 # utilization, aspect ratio, pin sides and order, macro orientation, routing layers and chains
@@ -87,7 +95,7 @@ run_check floorplan openroad -no_init -exit -python scripts/check_floorplan.py "
 
 # revision B's change budget: cells added, moved and resized on the base
 if [ "$revision" = revb ]; then
-    run_check eco_count python3 scripts/eco_count.py build/flow/6_final.odb "$database" --limit 250
+    run_check eco_count python3 scripts/eco_count.py "$build/flow/6_final.odb" "$database" --limit 250
 fi
 
 {
