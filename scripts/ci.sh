@@ -24,9 +24,6 @@ release_checks() {
     # function checks on the sources, with coverage from RTL freeze on
     run_check function signoff run signoff/tnr.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 
-    # revision B's function checks on its patched copy in build/eco
-    run_check function_revb bash -c "make eco-source && signoff run signoff/tnr_eco.toml -j $jobs --only design,bench,coverage,mutants --out build/ci/signoff_function_revb"
-
     # flow through placement, with its constraint and floorplan checks
     run_check flow make flow-ci NUM_CORES="$jobs"
 
@@ -40,8 +37,14 @@ release_checks() {
     run_check early signoff run signoff/tnr.toml -j "$jobs" --early build/flow/3_place.odb --out build/ci/signoff_early
 }
 
+# the derivative's checks, and revision B's function checks, which balance
+# the two halves
 derivative_checks() {
     run_check sp_function signoff run signoff/tnr_sp.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/signoff_function_sp
+
+    # revision B's function checks on its patched copy in build/eco
+    run_check function_revb bash -c "make eco-source && signoff run signoff/tnr_eco.toml -j $jobs --only design,bench,coverage,mutants --out build/ci/signoff_function_revb"
+
     run_check sp_flow make sp-flow-ci NUM_CORES="$jobs"
     run_check sp_early signoff run signoff/tnr_sp.toml -j "$jobs" --early build/tnr_sp/flow/3_place.odb --out build/ci/signoff_early_sp
 }
