@@ -540,8 +540,12 @@ set step_values [dict values $steps]
 set pad_step [expr {[llength $step_values] ? [tcl::mathop::+ {*}$step_values] / [llength $step_values] : 0.1}]
 puts [format "%d padding buffers in %d groups, %.3f ns a buffer at slow on average" $::pad_count [dict size $padded] $pad_step]
 
+# Where the registers' own depth sets the target, the lead can come out
+# above the margin. The routed layout reads it about 0.45 ns higher (release
+# 1.1: 1.073 ns here, 1.525 ns routed), so a lead over 1.15 ns here is
+# brought back to about 1.1 ns by buffers ahead of the macro branch.
 set lead [macro_clock_lead]
-set macro_pad [expr {$lead > $macro_margin + 0.35 ? int(round(($lead - $macro_margin - 0.1) / $pad_step)) : 0}]
+set macro_pad [expr {$lead > $macro_margin + 0.15 ? int(round(($lead - $macro_margin - 0.1) / $pad_step)) : 0}]
 if {$macro_pad > 0} {
   pad_ahead [$block findInst clkbuf_macro_root] A $macro_pad sg13g2_buf_16
   estimate_parasitics -placement
