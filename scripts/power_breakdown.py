@@ -202,7 +202,7 @@ TREE_ROLES = [
 def classify(inst, cell, drives_clock, loads_clock):
     base = inst.rsplit("/", 1)[-1] if not inst.startswith("clk") else inst
     if cell.startswith("RM_IHPSG13"):
-        return "SRAMs"
+        return "line memories" if re.match(r"u_lines/lb_", inst) else "other SRAMs"
     if cell.startswith("sg13g2_slgcp"):
         return "clock gates"
     if is_register(cell):
