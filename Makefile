@@ -446,7 +446,9 @@ signoff-base: route
 signoff-revb: eco-synth eco-route eco-timing
 	-bash scripts/signoff.sh revb
 
-# IR-drop feed points from the power grid, committed as signoff/tnr.power.toml
+# IR-drop feed points from the power grid, committed as signoff/VARIANT.power.toml
+# (signoff/tnr.power.toml is locked; the derivative's table serves the
+# stand-in for its IR-drop check, signoff/tnr_sp_ir.toml)
 .PHONY: power-sources
 power-sources: $(RESULTS_DIR)/2_pdn.odb
-	POWER_SOURCES=$(CURDIR)/signoff/tnr.power.toml $(OPENROAD) flow/power_sources.tcl
+	POWER_SOURCES=$(CURDIR)/signoff/$(VARIANT).power.toml $(OPENROAD) flow/power_sources.tcl

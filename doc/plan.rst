@@ -588,12 +588,34 @@ row 1 besides the stream buffers. ``flow/macros_tnr_sp.tcl`` and
 ``flow/floorplan_tnr_sp.tcl`` hold this stack; the rest of the floorplan,
 grid and tree scripts are shared with release 1.1.
 
-The first outline takes release 1.1's 0.9246 mm2 of routed cells and the
-new registers, 0.93 mm2, with the macros' 2.6009 mm2 at 53%, so
-``CORE_AREA`` is 6.662 mm2. This gives a die of 3,079.80 x 2,199.96 um
-(6.776 mm2, against 7.0 mm2 allowed) and channels of 175.9 um. The outline
-is fixed again from the derivative's placed area plus the growth of tree
-and repair that its first full pass measures, before closure.
+The outline is fixed from the derivative's first full pass (``sp_first``
+in the run records), run on a first outline of 6.662 mm2 of core that took
+release 1.1's routed cells. That pass had 0.8673 mm2 of cells after global
+route, and release 1.1 grew by 0.94% from there to its final database, so the
+derivative's routed cells come to 0.8755 mm2, 25% over the scan netlist's
+0.6982 mm2. With the macros' 2.6009 mm2 at 53% this sets ``CORE_AREA`` to
+6.559 mm2. The rows and the lower bands are rounded up to the row grid, and
+the north band takes up the rounding, which gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Die
+     - 3,058.68
+     - 2,184.84
+     - 6.683
+   * - Core
+     - 3,036.00
+     - 2,162.16
+     - 6.564
+
+The die is 6.683 mm2 against 7.0 mm2 allowed and 8.504 mm2 for release 1.1.
+The channels of rows 1 and 2 are 170.6 um wide. The scan netlist fills 50.3%
+of this core and the placed design 51.9%.
 
 Clocking and power
 ~~~~~~~~~~~~~~~~~~

@@ -90,6 +90,16 @@ run_check final_netlist final_netlist
 run_check four_state env FOUR_STATE_OUT="$build/four_state_$revision" \
     bash scripts/four_state.sh "$out/6_final_$revision.v"
 
+# The locked power table's feed points lie off the derivative's die, so its
+# IR drop is judged by the sign-off command with the derivative's own feed
+# points (signoff/tnr_sp_ir.toml), standing in for the pending ir item.
+if [ "$variant" = tnr_sp ]; then
+    flow=flow
+    [ "$revision" = revb ] && flow=flow_revb
+    run_check ir_feed signoff run signoff/tnr_sp_ir.toml -j "$jobs" --only power,ir -D flow=$flow \
+        --out "$build/signoff_ir_$revision"
+fi
+
 # utilization, aspect ratio, pin sides and order, macro orientation, routing layers and chains
 run_check floorplan openroad -no_init -exit -python scripts/check_floorplan.py "$database"
 
