@@ -357,7 +357,9 @@ eco-synth: $(ECO_SYNTH_ODB)
 
 # Revision B in metal on the routed base: the base database is read, never
 # rebuilt, and the stage fails where more than ECO_LIMIT cells are added,
-# moved or resized.
+# moved or resized. Its folders are private to the stage's own targets:
+# inherited, they would send the base's stamps and stages to them when make
+# visits the base's chain through this target first.
 ECO_BASE := $(RESULTS_DIR)/6_final.odb
 ECO_RESULTS := $(CURDIR)/$(BUILD_DIR)/flow_revb
 ECO_LIMIT := 250
@@ -365,9 +367,9 @@ ECO_LIMIT := 250
 $(STAMP_DIR)/eco_route: $(ECO_BASE) FORCE
 	$(call stamp,$(ECO_BASE) flow/common.tcl flow/eco_revb.tcl scripts/eco_count.py $(SDC_FILE),ROUTE_SETTINGS ECO_LIMIT)
 
-$(ECO_RESULTS)/6_final.odb: RESULTS_DIR := $(ECO_RESULTS)
-$(ECO_RESULTS)/6_final.odb: REPORTS_DIR := $(ECO_RESULTS)/reports
-$(ECO_RESULTS)/6_final.odb: LOG_DIR := $(ECO_RESULTS)/logs
+$(ECO_RESULTS)/6_final.odb: private RESULTS_DIR := $(ECO_RESULTS)
+$(ECO_RESULTS)/6_final.odb: private REPORTS_DIR := $(ECO_RESULTS)/reports
+$(ECO_RESULTS)/6_final.odb: private LOG_DIR := $(ECO_RESULTS)/logs
 $(ECO_RESULTS)/6_final.odb: $(STAMP_DIR)/eco_route
 	$(call run_openroad,flow/eco_revb.tcl,6_eco_revb,ECO_BASE=$(ECO_BASE))
 	python3 scripts/eco_count.py $(ECO_BASE) $@ --limit $(ECO_LIMIT) | tee $(LOG_DIR)/6_eco_count.log
@@ -386,9 +388,9 @@ $(ECO_RESULTS)/eco_cells.txt: $(ECO_RESULTS)/6_final.odb FORCE
 eco-route: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_cells.txt
 
 # timing of the changed cone on the sign-off command's extraction
-$(ECO_RESULTS)/reports/6_eco_timing.txt: RESULTS_DIR := $(ECO_RESULTS)
-$(ECO_RESULTS)/reports/6_eco_timing.txt: REPORTS_DIR := $(ECO_RESULTS)/reports
-$(ECO_RESULTS)/reports/6_eco_timing.txt: LOG_DIR := $(ECO_RESULTS)/logs
+$(ECO_RESULTS)/reports/6_eco_timing.txt: private RESULTS_DIR := $(ECO_RESULTS)
+$(ECO_RESULTS)/reports/6_eco_timing.txt: private REPORTS_DIR := $(ECO_RESULTS)/reports
+$(ECO_RESULTS)/reports/6_eco_timing.txt: private LOG_DIR := $(ECO_RESULTS)/logs
 $(foreach corner,$(VIEW_CORNERS),$(REVB_PARASITICS)/$(corner).spef) &: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(ECO_RESULTS)/logs
 	-signoff run $(SIGNOFF_ECO_CONFIG) -j 2 --only parasitics \
