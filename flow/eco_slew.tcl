@@ -116,6 +116,32 @@ foreach entry $over {
   incr sized
 }
 puts "slew on the extraction: [llength $over] nets over 0.8 ns, $split split, $sized drivers sized up, $left left"
+
+# macro outputs over their capacitance limit
+# A macro cannot be sized up, and the repair rounds leave its output net as
+# it is. In the derivative's second pass a label map output drove 72 fF at
+# slow on the extraction, over the pin's 64 fF, so an sg13g2_buf_4 goes
+# beside the pin, a halo and a little more off the macro, and drives the net.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set report [sta::redirect_string_end]
+set buffered 0
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set offset [dbu [expr {$::env(MACRO_HALO) + 5}]]
+  set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $offset : [$box yMax] + $offset}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$iterm getNet] getName]] \
+    -location [list [microns $x] [microns $y]] -buffer_name cap_split -net_name cap_split_net
+  puts "pin $name over its capacitance limit on the extraction, sg13g2_buf_4 beside it"
+  incr buffered
+}
+puts "capacitance on the extraction: $buffered macro outputs buffered"
 puts [format "estimated: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow)" \
   [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
 foreach net [$block getNets] {
