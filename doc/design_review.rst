@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row gives a failing
 case, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows R10 to R14 come from a second reading of the
-plan, and rows P1 to P5 from the review of release 1.1's clock power plan. Bench runs are named by their case in ``tests/cases``.
+plan, rows P1 to P5 from the review of release 1.1's clock power plan, and
+rows D1 to D5 from the review of the derivative SP (specification, Derivative
+SP). Bench runs are named by their case in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +188,65 @@ plan, and rows P1 to P5 from the review of release 1.1's clock power plan. Bench
        antenna diode, and ``frozen`` then fails though the change is within
        its 250-cell budget.
      - moderate
-     - ``make eco-route`` writes the cells that the change touched, diodes
-       included, to ``build/flow_revb/eco_cells.txt`` and stops when they
-       differ from the committed list; the list is derived again in the
-       commit that changes the base.
+     - ``make eco-route`` writes the cells that the change touched to
+       ``build/flow_revb/eco_cells.txt`` and stops when they differ from the
+       committed list; the list is derived again in the commit that changes
+       the base. Fill and antenna diodes are left out, since the sign-off
+       command counts neither as a change and fails an except entry that
+       names one (``runs/sp_second.rst``).
      - ``eco_count`` on the release 1.0 pair, and on
        ``tests/cases/eco_count/wrong_except.toml``, where it fails
+   * - D1
+     - W = 128, H = 64: row 63 (phase 3) leaves its last word for the next
+       row's first step, which is a flush step. With the write gated by the
+       current input step, as in release 1.1's unit, word 31 of buffer 3
+       keeps row 59, and the last three output pairs of row 63 come from it.
+     - serious
+     - The write of a pair is enabled by the input step that completed it
+       (``pair_ready``), so row H's first step writes row H-1's last word.
+     - Every bench run on the derivative's RTL and netlists. With the write
+       gated by the current step, 8 of the 12 runs fail at output row 63,
+       pair 62 (``runs/sp_first.rst``); the other four repeat row 59's
+       last word in row 63, or output no frame.
+   * - D2
+     - Row 5 (p = 1) writes row 4's last word into buffer 0 at column 0. A
+       read of word 0 for row 6 in the same cycle is merged into the write
+       by the wrapper, and row 6's middle row starts from a stale output. An
+       assertion on the merged enables cannot see it.
+     - moderate
+     - Word 0 of the next row's buffers is read at the row's last step, in
+       place of the nonexistent word M. The unit asserts on each macro's
+       separate read and write requests. ``tnr_sram_1p`` has a 512x64
+       branch.
+     - The assertion in every bench run, with row boundaries under
+       back-to-back steps (every frame) and under stalls (``stalls``). With
+       the word-0 read moved to column 0, the assertion stops 11 of the 12
+       runs, and without it the same 11 fail at the first output pair
+       (``runs/sp_first.rst``).
+   * - D3
+     - Four line memories need 3,138 um, more than the 3,050 um core before
+       halos, so they cannot stand in one row between the south band and
+       band 1.
+     - moderate
+     - Three a row in three rows, five macro rows in all; the south band
+       holds the stream buffers and row 1's pin logic.
+     - The derivative's floorplan check, and its congestion map at global
+       route
+   * - D4
+     - 2.601 mm2 of macros and 0.719 mm2 of placed cells give a core of
+       6.26 mm2; with the tree and repair the cells reach 0.92 mm2, at
+       56.2% utilization.
+     - minor
+     - The outline is set from the placed area plus the growth that the
+       derivative's first full pass measures.
+     - The floorplan check's utilization on the derivative's routed
+       database
+   * - D5
+     - One set of line memories takes 1.5 accesses a step against 3, and a
+       64-bit access costs 68.9 pJ to read and 80.0 pJ to write against
+       48.3 and 58.9 pJ, so their energy falls by about 30%, not half.
+     - minor
+     - The line memories are budgeted at 0.70 of release 1.1's share, less
+       the new registers' clock power.
+     - The power breakdown by class of the derivative's sign-off run
+       against release 1.1's

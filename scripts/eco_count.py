@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 import tomllib
 
@@ -53,10 +54,18 @@ print(f"eco_count: {len(rewired)} cells with a changed connection")
 for label, names in (("added", added), ("moved", moved), ("resized", resized), ("removed", removed), ("rewired", rewired)):
     for name in sorted(names)[:20]:
         print(f"  {label} {name}")
-# Every changed cell, antenna diodes included, must stand in the [frozen]
-# except list, which is committed: a new base can give the change other
-# spare cells or diodes.
-changed = sorted(set(added) | set(moved) | set(resized) | set(removed) | set(rewired))
+# Every changed cell must stand in the [frozen] except list, which is
+# committed: a new base can give the change other spare cells. Fill and
+# antenna diodes are left out, since the sign-off command counts neither as
+# a change and fails an except entry that names one (run sp_second:
+# ANTENNA_166 and the fill beside it).
+def is_fill_or_diode(name):
+    master = (eco.get(name) or base.get(name))[0]
+    return re.match(r"sg13g2_(fill|decap|antenna)", master) is not None
+
+
+changed = sorted(name for name in set(added) | set(moved) | set(resized) | set(removed) | set(rewired)
+                 if not is_fill_or_diode(name))
 if args.changed:
     with open(args.changed, "w") as out:
         out.write("".join(f"{name}\n" for name in changed))

@@ -16,13 +16,13 @@ gds = "build/tnr_sp/flow_revb/$final.gds"
 
 # The except list is the one that make sp-eco-route derived on the
 # derivative's routed database (run sp_second, commit c6be5ab): spare group
-# 22's two gates, the issue_seed hold mux, an antenna diode on a rerouted
-# net, and the fill that the diode displaced.
+# 22's two gates and the issue_seed hold mux. The antenna diode on a
+# rerouted net and the fill beside it are no change to this check.
 [frozen]
 start = "build/tnr_sp/flow/6_final.odb"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement", "netlist"]
-except = ["spare_22_o21ai_1", "spare_22_and2_1", "u_labeler._3776_", "ANTENNA_166", "FILLER_235_3062", "FILLER_235_3066"]
-reason = "revision B's seed term: the two spare gates leave their tie cell for both keep terms, loop_masked and the old a22oi term, and the issue_seed hold mux takes their output on A2; a rerouted net takes an antenna diode, which resizes and removes the fill beside it"
+except = ["spare_22_o21ai_1", "spare_22_and2_1", "u_labeler._3776_"]
+reason = "revision B's seed term: the two spare gates leave their tie cell for both keep terms, loop_masked and the old a22oi term, and the issue_seed hold mux takes their output on A2"
 
 # change budget of the metal ECO
 [[goal]]
