@@ -14,7 +14,8 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 iverilog -g2012 -DFUNCTIONAL -o "$out/sim" tb/tnr_four_state_tb.v "$netlist" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/build.log" 2>&1 || { tail "$out/build.log"; exit 1; }
 vvp -n "$out/sim" > "$out/run.log" 2>&1 || true
 grep FOUR_STATE "$out/run.log" || { echo "FOUR_STATE FAIL no verdict"; exit 1; }

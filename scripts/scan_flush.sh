@@ -38,7 +38,8 @@ grep -q "(0.3,0.3)" "$out/sg13g2_stdcell_delayed.v" || { echo "SCAN FAIL no cloc
 iverilog -g2012 -gspecify -DFUNCTIONAL -o "$out/sim" tb/tnr_scan_tb.v "$out/netlist.v" \
     "$out/sg13g2_stdcell_delayed.v" "$cells/sg13g2_udp.v" \
     "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/build.log" 2>&1 || { tail "$out/build.log"; exit 1; }
 vvp -n "$out/sim" $lengths > "$out/run.log" 2>&1 || true
 grep "^SCAN" "$out/run.log" || { echo "SCAN FAIL no verdict"; exit 1; }
