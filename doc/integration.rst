@@ -577,3 +577,100 @@ resized none, and ``scripts/eco_count.py`` found the changed cells equal to
 the ``[frozen]`` except list. Its verdict there is SIGNOFF PASS, with setup
 +0.269 ns and hold +0.006 ns, and 45.36 mW mW on the
 workload.
+
+Derivative SP
+-------------
+
+The derivative (``designs/tnr_sp.json``, release 1.2) is the same block with
+single-port line memories in a smaller outline. Its ports, interfaces, pin
+sides and pin order, clocks, resets, port budgets and scan are those above;
+this section gives what differs. Figures come from the derivative's runs
+named with them.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Die
+     - 3,058.68
+     - 2,184.84
+     - 6.683
+   * - Core
+     - 3,036.00
+     - 2,162.16
+     - 6.564
+
+The pins keep their sizes, layers and the 3.84 um pitch. Their positions
+follow the derivative's channels and bands:
+
+.. list-table:: Pin positions, first and last pin centre along the edge (um)
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Release 1.1
+     - Derivative
+   * - south
+     - ``s_pix``
+     - 28
+     - 28.32 to 132.00
+     - 45.12 to 148.80
+   * - south
+     - ``s_ref``
+     - 36
+     - 835.68 to 970.08
+     - 984.48 to 1,118.88
+   * - south
+     - ``m_wb``
+     - 36
+     - 1,657.92 to 1,792.32
+     - 1,939.68 to 2,074.08
+   * - south
+     - ``m_dm``
+     - 28
+     - 2,496.00 to 2,599.68
+     - 2,910.24 to 3,013.92
+   * - north
+     - ring
+     - 68
+     - 349.44 to 606.72
+     - 103.68 to 360.96
+   * - north
+     - scan
+     - 20
+     - 610.56 to 683.52
+     - 364.80 to 437.76
+   * - west
+     - ``rst_core_n``, ``clk_core``
+     - 2
+     - 780.36, 787.92
+     - 769.44, 777.42
+   * - west
+     - ``rst_ring_n``, ``clk_ring``
+     - 2
+     - 2,411.64, 2,419.20
+     - 2,133.60, 2,141.58
+
+``VDD`` and ``VSS`` are TopMetal2 straps as above, 28 of ``VDD`` (centres
+62.74 to 2,103.94 um) and 29 of ``VSS`` (24.94 to 2,141.74 um). The
+derivative's IR drop is judged with each strap fed 2.5 um inside the west and
+east edges (x = 2.5 and x = 3,056.18 um), the feed points of
+``signoff/tnr_sp.power.toml``.
+
+In the derivative's second pass (``sp_second``), the mean ``clk_core``
+arrival at the registers was 2.751 ns after the pin at the slow corner,
+1.733 ns at typical and 1.161 ns at fast, and the mean ``clk_ring``
+arrival 0.638, 0.403 and 0.266 ns (sign-off command). The SRAM clock pins
+ran 1.432 ns ahead of the register mean at slow (flow's extraction). Port
+registers arrived within 0.297, 0.189 and 0.115 ns of the mean (366
+registers), and clock-pin slew reached 110.6 ps at typical. The static drop
+on the feed points above was 0.2185% of the supply on ``VDD`` and 0.2145%
+on ``VSS`` at 43.19 mW.
+
+The derivative's hand-off views (``make sp-views``, ``make sp-views-revb``,
+into ``build/tnr_sp/views`` and ``build/tnr_sp/views_revb``) come from the
+same scripts as release 1.1's; they were not built in ``sp_second``.

@@ -399,3 +399,27 @@ macros.
      - base and revision B SIGNOFF PASS, plain and ``--release``, lock and
        record passed; figures equal to ``clock11_c8``'s
        (``runs/release_11.rst``)
+   * - ``sp_first``
+     - ``a11eebb``
+     - derivative SP, first outline (6.662 mm2 of core): synthesis to GDS;
+       ``signoff --only power,ir``
+     - +0.405 (flow's report); +0.219 on the sign-off extraction
+     -
+     - +0.043 at fast (flow's report)
+     - 0
+     -
+     - 0.8720 mm2 of routed cells, 24.9% over the scan netlist; 43.84 mW;
+       ``ir`` cannot run on the locked feed points; lead 1.759 ns
+       (``runs/sp_first.rst``)
+   * - ``sp_second``
+     - ``f5cd182``, last round ``c6be5ab``
+     - derivative SP on the fixed outline (6.559 mm2): synthesis to GDS,
+       the last repair round again after a capacitance miss, revision B,
+       the sign-off command on both revisions and the own checks
+     - +0.245 on the sign-off extraction; +0.656 (flow's report)
+     - 0
+     - +0.050 at fast on the sign-off extraction
+     - 0
+     -
+     - die 6.683 mm2, 52.69%; lead 1.432 ns, register mean 2.678 ns
+       (flow); revision B 2 cells added or resized (``runs/sp_second.rst``)

@@ -47,6 +47,83 @@ The commits after `e6c5bc1` add `make clock-corners` and documents only.
 Release 1.0 is commit `05c39b8`, signed off in `release_10`
 (`runs/release_10.rst`), and rebuilds from that commit.
 
+Derivative SP (release 1.2, in progress)
+----------------------------------------
+
+The derivative is the same block with single-port 512x64 line memories in
+about a fifth less area (`doc/plan.rst`, Derivative SP). It is built from
+`designs/tnr_sp.json` and judged by `signoff/tnr_sp.toml` (revision A) and
+`signoff/tnr_sp_eco.toml` (revision B) against the locked
+`signoff/tnr_sp.limits.toml`; `make sp-TARGET` builds any target for it in
+`build/tnr_sp`. Release 1.1 stays the default, and its netlist and
+databases rebuild unchanged (`runs/sp_first.rst`, `runs/sp_second.rst`).
+
+![derivative routed layout by unit](runs/layout_sp_units.png)
+
+The picture is the derivative's routed revision A (run `sp_second`), drawn
+as the one above: five macro rows, the line memories in rows 1 to 3.
+
+It is not signed off yet. Its second pass (`sp_second`, commits `f5cd182`
+and `c6be5ab`, built in a clean clone stage by stage rather than by one
+`make sp-signoff`) gave, on `signoff/tnr_sp.toml`, `SIGNOFF FAIL tnr_sp:
+28 passed; failed: record; open: ir`. `record` fails because
+`runs/signoff.csv` has no row of the derivative yet (the release run writes
+it with `SIGNOFF_RECORD=1`). `ir` stands in `signoff/pending`: the locked
+`signoff/tnr.power.toml` holds release 1.1's feed points, most of which lie
+off the derivative's die, so the check cannot run; the same sign-off
+command with the derivative's own feed points (`signoff/tnr_sp_ir.toml`)
+stands in and passes. `--release` therefore fails on that row.
+
+| Target | Specification | Release 1.1 (`release_11`) | Derivative (`sp_second`, revision A) |
+|---|---|---|---|
+| Die area | 7,000,000 um2 at most (derivative) | 8.504 mm2, 3,450.36 x 2,464.56 um | 6.683 mm2, 3,058.68 x 2,184.84 um |
+| Utilization | 53 +- 2% | 52.61% | 52.69% |
+| Macro area | reported | 3.513 mm2 | 2.601 mm2 |
+| Power, workload | 47.6 mW at most | 45.358 mW | 43.192 mW |
+| Setup | met, both modes, slow | +0.269 ns | +0.286 ns |
+| Hold | met at every corner | +0.005 ns at fast | +0.050 ns at fast |
+| Register clock mean | under 3 ns at slow (aim) | 3.076 ns by the sign-off command (aim not met) | 2.751 / 1.733 / 1.161 ns at slow / typical / fast by the sign-off command; 2.678 ns in the flow's report |
+| Register latency spread | reported | 1.263 / 0.871 / 0.621 ns | 0.741 / 0.507 / 0.374 ns (flow's report) |
+| Macro clock lead | 1.1 to 1.6 ns at slow | 1.525 ns | 1.432 ns (flow's report) |
+| Port-register skew | 0.5 ns | 0.395 / 0.210 / 0.121 ns | 0.297 / 0.189 / 0.115 ns |
+| Clock-pin slew | 150 ps at typical | 116.1 ps | 110.6 ps |
+| Clock tree | reported | 2,802 cells, 0.0510 mm2 | 2,234 cells, 0.0419 mm2 |
+| Electrical | Liberty and SDC limits | no miss | no miss; worst slew 0.503 ns (limit 0.595), worst macro load 61.3 fF (limit 64) |
+| Static IR drop | 3% per rail | 0.197% VDD, 0.208% VSS | 0.2185% VDD, 0.2145% VSS on the derivative's own feed points (stand-in; the locked points cannot be used) |
+| DRC, LVS | clean | no violation (862 rules), match | no violation (862 rules), match |
+| Revision B | 250 cells added or moved | 0 added; 3 cells rewired | 2 cells added or resized (an antenna diode, one fill); 3 cells rewired (`eco_count.py`, `signoff --only frozen` passes); its full sign-off run had not ended when this was written |
+
+Power by class (`scripts/power_breakdown.py`, internal + switching, mW):
+
+| Class | Release 1.1 | Derivative |
+|---|---|---|
+| registers | 14.15 + 0.53 | 14.01 + 0.53 |
+| clock tree | 5.73 + 6.14 | 5.28 + 5.81 |
+| line memories | 8.16 + 0.02 | 6.35 + 0.03 |
+| other SRAMs | 6.64 + 0.00 | 6.64 + 0.00 |
+| repair buffers on data nets | 0.38 + 1.67 | 0.45 + 2.16 |
+| hold buffers | 0.15 + 0.03 | 0.05 + 0.01 |
+| other logic and port buffers | 0.61 + 1.11 | 0.72 + 1.13 |
+
+The line memories take 6.39 mW, 0.78 of release 1.1's 8.18 mW, against the
+plan's budget of 0.70 (5.73 mW less the new registers' clock power); the
+64-bit accesses cost more than the plan's energy figures gave. The block as
+a whole is 2.17 mW under release 1.1.
+
+Closed: the RTL and its bench runs, coverage and mutants, the two breaks
+of findings D1 and D2 (8 and 11 of the 12 runs fail), the five-row
+floorplan and the outline fixed from the first pass, the tree with its lead
+inside 1.1 to 1.6 ns and its mean under 3 ns, closure of revision A apart
+from the two items above, revision B's metal change and `[frozen]` list,
+CI for the derivative.
+
+Open: the hand-off views of the derivative (not built), revision B's full
+sign-off verdict, `make sp-signoff` from a clean checkout as the release
+run with `SIGNOFF_RECORD=1`, then `signoff run --release`, and the `ir`
+row, which only a power table for the derivative's die can close. The scan
+flush on the derivative's routed netlist had not ended when this was
+written; four-state and the floorplan check pass on it.
+
 Targets and results
 -------------------
 
@@ -216,7 +293,8 @@ Use
 | Command | What it does |
 |---|---|
 | `make signoff` | rebuilds both revisions to GDS where inputs changed (the base; revision B from `eco/` on it), writes both sets of hand-off views, runs `signoff run` on `signoff/tnr.toml` and `signoff/tnr_eco.toml`, and on each routed database the scan flush, the four-state check of its netlist and the floorplan check, and for revision B the change count; `make -j3 signoff` runs the base's sign-off while revision B and the views are built. With `SIGNOFF_RECORD=1` each run renews its rows of `runs/signoff.csv`. The last line is the summary of both revisions (`scripts/signoff.sh summary`) |
-| `make ci` | the test command: `signoff --only lock,design,bench,coverage,mutants`, the same function checks on revision B's patched copy (`signoff/tnr_eco.toml`), the flow through placement with its constraint and floorplan checks, the four-state check, the scan flush and `signoff --early` on the placed database |
+| `make ci` | the test command: `signoff --only lock,design,bench,coverage,mutants`, the same function checks on revision B's patched copy (`signoff/tnr_eco.toml`), the flow through placement with its constraint and floorplan checks, the four-state check, the scan flush and `signoff --early` on the placed database; for the derivative, its function checks (`signoff/tnr_sp.toml`), flow through placement and `--early` run, in a second half beside the first (`CI_JOBS` threads each, default 7) |
+| `make sp-TARGET` | any target below for the derivative SP (`VARIANT=tnr_sp`), in `build/tnr_sp`: for example `make sp-place`, `make sp-route`, `make sp-eco-source` |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/flow` |
 | `make cts`, `make global-route`, `make route` | clock tree (`CLOCK_PLAN=1.1`, the default, or `1.0`); global route; detailed route, three ECO repair rounds and a slew round, fill and GDS |
 | `make tree-power` | the tree stage's power estimate at typical on the workload's activity from a sign-off run (`TREE_POWER_ACTIVITY=`, default `build/signoff/tnr/activity/activity.tcl`) |
