@@ -230,8 +230,8 @@ SP). Bench runs are named by their case in ``tests/cases``.
      - moderate
      - Three a row in three rows, five macro rows in all; the south band
        holds the stream buffers and row 1's pin logic.
-     - The derivative's floorplan check, and its congestion map at global
-       route
+     - The derivative's floorplan check, and its global route: no
+       overflow, 16.48% of the resources (``runs/sp_second.rst``)
    * - D4
      - 2.601 mm2 of macros and 0.719 mm2 of placed cells give a core of
        6.26 mm2; with the tree and repair the cells reach 0.92 mm2, at
@@ -240,7 +240,7 @@ SP). Bench runs are named by their case in ``tests/cases``.
      - The outline is set from the placed area plus the growth that the
        derivative's first full pass measures.
      - The floorplan check's utilization on the derivative's routed
-       database
+       database: 52.67% (``runs/sp_second.rst``)
    * - D5
      - One set of line memories takes 1.5 accesses a step against 3, and a
        64-bit access costs 68.9 pJ to read and 80.0 pJ to write against
@@ -249,4 +249,5 @@ SP). Bench runs are named by their case in ``tests/cases``.
      - The line memories are budgeted at 0.70 of release 1.1's share, less
        the new registers' clock power.
      - The power breakdown by class of the derivative's sign-off run
-       against release 1.1's
+       against release 1.1's: 6.39 mW against 8.18 mW, 0.78 rather than
+       0.70 (``runs/sp_second.rst``)
