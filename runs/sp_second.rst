@@ -127,8 +127,10 @@ configurations.
 The own checks: ``check_floorplan.py`` passes (52.67%, aspect 1.400, nine
 chains of 940 or 941 and 112 flops). The scan flush and the four-state
 simulation failed to elaborate, since their model lists lacked the 512x64
-SRAM; with it added, four-state passes on the routed netlist, and the
-scan flush was still running when this record was written.
+SRAM; with it added, both pass on the routed netlist (``SCAN PASS 2630
+bits checked over 9 chains``; ``FOUR_STATE PASS control outputs known``),
+and release 1.1's placed netlist still gives ``SCAN PASS 2629 bits`` and
+``FOUR_STATE PASS``.
 
 Power by class against ``release_11`` (``scripts/power_breakdown.py``,
 internal + switching in mW): registers 14.01 + 0.53 (14.15 + 0.53), clock

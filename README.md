@@ -120,9 +120,9 @@ CI for the derivative.
 Open: the hand-off views of the derivative (not built), revision B's full
 sign-off verdict, `make sp-signoff` from a clean checkout as the release
 run with `SIGNOFF_RECORD=1`, then `signoff run --release`, and the `ir`
-row, which only a power table for the derivative's die can close. The scan
-flush on the derivative's routed netlist had not ended when this was
-written; four-state and the floorplan check pass on it.
+row, which only a power table for the derivative's die can close. On the
+derivative's routed netlist the scan flush (2,630 bits over nine chains),
+four-state and the floorplan check pass.
 
 Targets and results
 -------------------
