@@ -121,8 +121,9 @@ goals. The ``ir`` items stand in ``signoff/pending``: the locked power
 table's feed points lie off this die. ``signoff/tnr_sp_ir.toml``, the same
 command with the derivative's own feed points, gave 0.2185% on ``VDD`` and
 0.2145% on ``VSS``; its first run failed only because the pending row then
-read ``tnr_sp*``, which also covered it, and the row now names the two
-configurations.
+read ``tnr_sp*``, which also covered it. With the row naming the two
+configurations, ``signoff run signoff/tnr_sp_ir.toml --only power,ir``
+gave ``PASS  ir  2 of 2 items passed``.
 
 The own checks: ``check_floorplan.py`` passes (52.67%, aspect 1.400, nine
 chains of 940 or 941 and 112 flops). The scan flush and the four-state
