@@ -174,6 +174,23 @@ pair still gives its three cells, and the wrong list in
 extraction (``make sp-eco-timing``): ``issue_seed`` setup +2.167 ns at slow,
 hold +0.312 ns at fast.
 
+Revision B's sign-off run (``VARIANT=tnr_sp scripts/signoff.sh revb``),
+started before the except list was cut to three cells:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tnr_sp_eco (not signed off): 28 passed; failed: frozen, record; open: ir; not applicable: rebuilt, levels, faults
+   frozen fail listed 3 frozen.except names that match no change: ANTENNA_166, FILLER_235_3062, FILLER_235_3066
+   equiv pass registers 7639 of 7639 registers' next states proved equal to the synthesised netlist
+   rtl pass registers 7636 of 7636 registers' next states proved equal to the RTL
+   goals pass eco_cells 0 (at most 250)
+
+Every keep item of ``frozen`` passed with no change; the run read the list
+of six names, and the committed list of three passes ``--only frozen`` on
+the same databases. Setup is +0.286 ns at slow, hold +0.050 ns at fast, and
+power 43.195 mW. Revision B's own checks had not ended when this record was
+written.
+
 Release 1.1 unchanged
 ---------------------
 

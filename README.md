@@ -91,7 +91,7 @@ stands in and passes. `--release` therefore fails on that row.
 | Electrical | Liberty and SDC limits | no miss | no miss; worst slew 0.503 ns (limit 0.595), worst macro load 61.3 fF (limit 64) |
 | Static IR drop | 3% per rail | 0.197% VDD, 0.208% VSS | 0.2185% VDD, 0.2145% VSS on the derivative's own feed points (stand-in; the locked points cannot be used) |
 | DRC, LVS | clean | no violation (862 rules), match | no violation (862 rules), match |
-| Revision B | 250 cells added or moved | 0 added; 3 cells rewired | 2 cells added or resized (an antenna diode, one fill); 3 cells rewired (`eco_count.py`, `signoff --only frozen` passes); its full sign-off run had not ended when this was written |
+| Revision B | 250 cells added or moved | 0 added; 3 cells rewired | 0 by the sign-off command's goals (`eco_count.py`: an antenna diode and one fill resized, 3 cells rewired); equivalence with the resynthesized patched netlist on 7,639 registers, 98 outputs, 3,948 macro inputs; setup +0.286 ns, hold +0.050 ns, 43.195 mW |
 
 Power by class (`scripts/power_breakdown.py`, internal + switching, mW):
 
@@ -117,8 +117,16 @@ inside 1.1 to 1.6 ns and its mean under 3 ns, closure of revision A apart
 from the two items above, revision B's metal change and `[frozen]` list,
 CI for the derivative.
 
-Open: the hand-off views of the derivative (not built), revision B's full
-sign-off verdict, `make sp-signoff` from a clean checkout as the release
+Revision B's run on `signoff/tnr_sp_eco.toml` gave `SIGNOFF FAIL
+tnr_sp_eco: 28 passed; failed: frozen, record; open: ir`. Its `frozen`
+failed only on the except list that it read at its start, which named the
+antenna diode and two fill cells; the committed list of three cells passes
+`signoff run signoff/tnr_sp_eco.toml --only frozen` (8 of 8) on the same
+databases. Its own checks had not ended when this was written.
+
+Open: the hand-off views of the derivative (not built), revision B's own
+checks and one whole sign-off run of it with the committed list, `make
+sp-signoff` from a clean checkout as the release
 run with `SIGNOFF_RECORD=1`, then `signoff run --release`, and the `ir`
 row, which only a power table for the derivative's die can close. On the
 derivative's routed netlist the scan flush (2,630 bits over nine chains),
