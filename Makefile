@@ -227,9 +227,11 @@ export VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
 VIEW_SETTINGS := VIEW_CORNERS MODES VIEW_LIBS_slow_1p08V_125C VIEW_LIBS_typ_1p20V_25C VIEW_LIBS_fast_1p32V_m40C
 
 # The sign-off command's extraction of 6_final, one SPEF a corner. Another
-# folder of such files can stand in for it.
+# folder of such files can stand in for it (VIEWS_PARASITICS=DIR on make's
+# command line). Not exported: make sp-TARGET runs a second make for the
+# derivative, which would otherwise inherit release 1.1's folder.
 FINAL_PARASITICS := $(RESULTS_DIR)/parasitics_6_final/parasitics
-export VIEWS_PARASITICS ?= $(FINAL_PARASITICS)
+VIEWS_PARASITICS ?= $(FINAL_PARASITICS)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_PARASITICS)/$(corner).spef)
 
 $(foreach corner,$(VIEW_CORNERS),$(FINAL_PARASITICS)/$(corner).spef) &: $(RESULTS_DIR)/6_final.odb
