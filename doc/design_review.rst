@@ -250,4 +250,9 @@ SP). Bench runs are named by their case in ``tests/cases``.
        the new registers' clock power.
      - The power breakdown by class of the derivative's sign-off run
        against release 1.1's: 6.39 mW against 8.18 mW, 0.78 rather than
-       0.70 (``runs/sp_second.rst``)
+       0.70 (``runs/sp_second.rst``). The finding missed the write-data
+       pins, whose toggles the kit's models charge on every memory of a
+       set at every step: 1.65 mW against release 1.1's 0.56 mW. Without
+       them the ratio is 0.62; registering the pair's newer pixel would give
+       an estimated 0.71, and holding each memory's write data between its
+       own writes 0.61 (``runs/sp_din.rst``). Neither is in the RTL.

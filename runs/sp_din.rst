@@ -1,0 +1,93 @@
+Derivative SP: why the line memories miss their power budget
+===========================================================
+
+The derivative's line memories take 6.39 mW on the workload in
+``sp_second`` (internal + switching, ``scripts/power_breakdown.py``),
+0.78 of release 1.1's 8.18 mW, where the plan budgets 0.70 (finding D5).
+D5's figure counts only the accesses: 1.5 a step against 3, at 68.9 pJ a
+read and 80.0 pJ a write against 48.3 and 58.9 pJ. This record finds the
+rest in the memories' write-data pins.
+
+Cause
+-----
+
+The kit's Liberty models charge every toggle of an ``A_DIN`` pin, whether
+the memory is enabled or not: 0.226 pJ rising and 0.103 pJ falling on the
+512x64 memory, 0.118 and 0.050 pJ on the two-port 1024x32 one. In
+``rtl/tnr_line_buffers_sp.sv`` the four memories of a set share one write
+word, ``{cur_bottom, cur_pair_low}`` (``ref`` alike), and ``cur_bottom``
+changes at every step, so the newer half of each memory's ``A_DIN`` toggles
+at every step and the older half at every pair, on all four memories,
+while only one of them is written once a pair. In the sign-off run's
+activity, the newer half's bits toggle about 40 million times a second and
+the older half's about 20 million.
+
+Measurement
+-----------
+
+``scripts/line_memory_din.tcl`` reads a sign-off run's routed layout,
+typical extraction and workload activity, and gives the eight line
+memories' power with the activity as measured and with the ``A_DIN`` pins'
+toggle density changed. It was run on the sign-off folders of
+``sp_second`` and ``release_11``, one thread each:
+
+.. code-block:: text
+
+   RUN=build/signoff/tnr_sp openroad -no_init -exit -threads 1 scripts/line_memory_din.tcl
+   line memories: 8, DIN pins: 512
+   measured mW 6.354
+   din_quiet mW 4.707
+   pair_rate mW 5.797
+   own_writes mW 4.979
+
+   RUN=build/signoff/tnr openroad -no_init -exit -threads 1 scripts/line_memory_din.tcl   (release_11)
+   line memories: 8, DIN pins: 512
+   measured mW 8.163
+   din_quiet mW 7.600
+
+(The script's sum is internal power plus the switching of the memories'
+own outputs; ``power_breakdown.py`` gives 6.39 and 8.18 mW for the same
+memories.) The write-data pins take 1.647 mW in the derivative and 0.563 mW
+in release 1.1. Without them the line memories would stand at 4.707 mW
+against 7.600, a ratio of 0.62, under the budget: the access energy alone
+falls as D5 expected and more. The pin energy per toggle is about twice
+release 1.1's, and the pins toggle more: in the two runs' activity the
+``A_DIN`` pins of one ``cur`` memory toggle 1.02 and 0.69 thousand million
+times a second, and of one ``ref`` memory 1.48 and 1.00 thousand million
+(sum over the pins). That takes the ratio to 0.78.
+
+Run with ``RUN`` naming a folder without a layout, the script stops with
+``ORD-0007 ... final.odb does not exist`` and exit status 1.
+
+What would meet the budget
+--------------------------
+
+Two write schemes were estimated by changing only the pins' toggle density
+(the logic that would drive them is not in the estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scheme
+     - Line memories (mW)
+     - Against release 1.1 (8.163 mW)
+   * - as built
+     - 6.354
+     - 0.78
+   * - ``pair_rate``: the newer pixel of the pair registered at the odd
+       step beside ``cur_pair_low``, so the shared word changes once a pair
+       (24 + 32 more flops on the odd-step clock)
+     - 5.797
+     - 0.71
+   * - ``own_writes``: as ``pair_rate``, and each memory's ``A_DIN`` held
+       between its own writes (gated per memory)
+     - 4.979
+     - 0.61
+   * - no toggle at all (floor)
+     - 4.707
+     - 0.58
+
+Neither scheme is in the RTL. Either changes the derivative's RTL and
+needs its bench, coverage, mutants and a full pass again; the release run
+of the derivative was made on the RTL as built. The derivative's power,
+43.19 mW in ``sp_second``, is within the limit of 47.6 mW either way.
