@@ -546,6 +546,16 @@ A session with several corners loaded gives the fast model the slow
 corner's clock to output, which hides hold misses at the chip, so each corner
 has a session of its own.
 
+Since ``tnr.lef`` has no antenna figures, a chip-level router and its
+antenna check see no gate behind the block's input pins and no diffusion
+behind its outputs, and a long chip net into an input can break the
+antenna rule in the chip's GDS while the check on the abstract passes.
+At the chip, put an ``sg13g2_antennanp`` beside each of the block's
+input pins and beside each gate that the block's outputs drive before
+global routing, and check the chip's GDS with the kit's antenna deck, which
+sees the joined nets. Neither was done here, since the block has no chip
+around it.
+
 Revision B
 ----------
 

@@ -18,9 +18,14 @@ set block [ord::get_db_block]
 # over 500 um from the driver, the wire itself is slow, and an
 # sg13g2_buf_8 goes halfway between the driver and the loads' centre;
 # otherwise the driver is sized up one step, a buffer or inverter to twice
-# its drive and another gate to the next drive of its kind. Nets driven by
-# a port, a macro or a register, and drivers at their largest drive, are
-# listed and left. Setup, hold and the clock tree are not repaired here.
+# its drive and another gate to the next drive of its kind. A register or
+# a macro is never sized here, so its net is split at any length; nets
+# driven by a port, and drivers at their largest drive, are listed and
+# left. (The derivative's release run left two
+# register outputs, labels_used[6] and [7], at 1.175 and 1.035 ns on wires
+# to the register file, and the sign-off command failed 11 pins over the
+# 1.0 ns limit; release 1.1's round leaves no net.) Setup, hold and the
+# clock tree are not repaired here.
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
 }
@@ -73,12 +78,13 @@ foreach entry $over {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
   }
-  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
-      || [regexp {^sg13g2_(s?df|s?lgcp)} [[[$driver getInst] getMaster] getName]]} {
-    puts [format "net %s: %.3f ns of slew at slow, driven by a port, macro or register, left" [$net getName] $worst]
+  if {$driver eq ""} {
+    puts [format "net %s: %.3f ns of slew at slow, driven by a port, left" [$net getName] $worst]
     incr left
     continue
   }
+  set fixed_drive [expr {[[[$driver getInst] getMaster] isBlock]
+      || [regexp {^sg13g2_(s?df|s?lgcp)} [[[$driver getInst] getMaster] getName]]}]
   lassign [$driver getAvgXY] found driver_x driver_y
   set span 0
   set sum_x 0
@@ -92,7 +98,7 @@ foreach entry $over {
     set sum_y [expr {$sum_y + $y}]
     incr loads
   }
-  if {$loads && [microns $span] > 500} {
+  if {$loads && ([microns $span] > 500 || $fixed_drive)} {
     set x [microns [expr {($driver_x + $sum_x / $loads) / 2}]]
     set y [microns [expr {($driver_y + $sum_y / $loads) / 2}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location [list $x $y] \
