@@ -423,3 +423,30 @@ macros.
      -
      - die 6.683 mm2, 52.69%; lead 1.432 ns, register mean 2.678 ns
        (flow); revision B 2 cells added or resized (``runs/sp_second.rst``)
+   * - ``release_12a``
+     - ``689a8a4``
+     - derivative SP, both revisions from an empty ``build/`` in a clean
+       checkout (``make -j3 sp-signoff``, seven threads, ``SIGNOFF_RECORD=1``);
+       stopped during ``drc``
+     - +0.190 on the sign-off extraction; +0.604 (flow's report)
+     - 0
+     - +0.050 at fast on the sign-off extraction
+     - 0
+     - not ended
+     - both revisions failed ``electrical``: two register outputs left at
+       1.175 and 1.035 ns of slew (limit 1.0); lead 1.453 ns, register mean
+       2.673 ns (flow) (``runs/release_12a.rst``)
+   * - ``release_12b``
+     - ``53eb591``
+     - the same checkout again from the last repair round, whose slew step
+       now splits register and macro nets; both revisions, views, sign-off
+       with ``--record`` and the own checks
+     - +0.236 (func, slow); TNS 0
+     - 0
+     - +0.050 at fast
+     - 0
+     - 0
+     - ``SIGNOFF OPEN`` on both (only the pending ``ir`` row; stand-in
+       0.193% VDD, 0.211% VSS); 43.175 mW, 52.69%; register mean 2.746 ns;
+       revision B 2 cells added or resized; release 1.1's last round
+       byte-equal (``runs/release_12b.rst``)

@@ -28,3 +28,32 @@ tnr_eco,setup_slack_ns,0.268592
 tnr_eco,synth_cells,32560
 tnr_eco,timed_endpoints,41974
 tnr_eco,wire_length_um,3.83627e+06
+tnr_sp,bench_line_pixels_per_cycle,2
+tnr_sp,cell_area_um2,857433
+tnr_sp,core_area_um2,6.56328e+06
+tnr_sp,die_area_um2,6.68273e+06
+tnr_sp,excepted_endpoints,18778
+tnr_sp,exceptions,8
+tnr_sp,hold_slack_ns,0.050011
+tnr_sp,max_delays_ns,9.52
+tnr_sp,period_ns,9.52
+tnr_sp,power_mw,43.1747
+tnr_sp,setup_slack_ns,0.236074
+tnr_sp,synth_cells,33386
+tnr_sp,timed_endpoints,42424
+tnr_sp,wire_length_um,3.61968e+06
+tnr_sp_eco,bench_line_pixels_per_cycle,2
+tnr_sp_eco,cell_area_um2,857438
+tnr_sp_eco,core_area_um2,6.56328e+06
+tnr_sp_eco,die_area_um2,6.68273e+06
+tnr_sp_eco,eco_cells,0
+tnr_sp_eco,excepted_endpoints,18778
+tnr_sp_eco,exceptions,8
+tnr_sp_eco,hold_slack_ns,0.050011
+tnr_sp_eco,max_delays_ns,9.52
+tnr_sp_eco,period_ns,9.52
+tnr_sp_eco,power_mw,43.1761
+tnr_sp_eco,setup_slack_ns,0.236006
+tnr_sp_eco,synth_cells,34007
+tnr_sp_eco,timed_endpoints,42424
+tnr_sp_eco,wire_length_um,3.62025e+06

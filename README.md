@@ -55,82 +55,91 @@ about a fifth less area (`doc/plan.rst`, Derivative SP). It is built from
 `designs/tnr_sp.json` and judged by `signoff/tnr_sp.toml` (revision A) and
 `signoff/tnr_sp_eco.toml` (revision B) against the locked
 `signoff/tnr_sp.limits.toml`; `make sp-TARGET` builds any target for it in
-`build/tnr_sp`. Release 1.1 stays the default, and its netlist and
-databases rebuild unchanged (`runs/sp_first.rst`, `runs/sp_second.rst`).
+`build/tnr_sp`, and `make -j3 sp-signoff NUM_CORES=7 SIGNOFF_JOBS=7` builds
+and judges both revisions with their hand-off views. Release 1.1 stays the
+default; its netlist is equal to `release_11`'s apart from `src`
+attributes, and its placed, tree and routed databases rebuild byte-equal
+(`runs/sp_second.rst`, `runs/release_12b.rst`).
 
 ![derivative routed layout by unit](runs/layout_sp_units.png)
 
-The picture is the derivative's routed revision A (run `sp_second`), drawn
-as the one above: five macro rows, the line memories in rows 1 to 3.
+The picture is the derivative's routed revision A (run `release_12b`),
+drawn as the one above: five macro rows, the line memories in rows 1 to 3.
 
-It is not signed off yet. Its second pass (`sp_second`, commits `f5cd182`
-and `c6be5ab`, built in a clean clone stage by stage rather than by one
-`make sp-signoff`) gave, on `signoff/tnr_sp.toml`, `SIGNOFF FAIL tnr_sp:
-28 passed; failed: record; open: ir`. `record` fails because
-`runs/signoff.csv` has no row of the derivative yet (the release run writes
-it with `SIGNOFF_RECORD=1`). `ir` stands in `signoff/pending`: the locked
-`signoff/tnr.power.toml` holds release 1.1's feed points, most of which lie
-off the derivative's die, so the check cannot run; the same sign-off
-command with the derivative's own feed points (`signoff/tnr_sp_ir.toml`)
-stands in and passes. `--release` therefore fails on that row.
+It is not released yet. The release run from an empty `build/` in a clean
+checkout (`release_12a`, commit `689a8a4`, `runs/release_12a.rst`) failed
+`electrical` on both revisions: the last repair round left two register
+outputs at 1.175 and 1.035 ns of slew against the 1.0 ns limit. Commit
+`53eb591` splits such nets too (release 1.1's round is unchanged by it),
+and the same checkout was run again from its last repair round
+(`release_12b`, `runs/release_12b.rst`): `SIGNOFF OPEN tnr_sp: 28 passed; open: ir` and `SIGNOFF OPEN tnr_sp_eco: 29 passed; open: ir` (`record` not applicable: each run wrote its rows of `runs/signoff.csv`), and the own checks passed on both routed databases. `ir` stands in
+`signoff/pending`: the locked `signoff/tnr.power.toml` holds release 1.1's
+feed points, most of which lie off the derivative's die, so the check
+cannot run; the same sign-off command with the derivative's own feed points
+(`signoff/tnr_sp_ir.toml`) stands in and passes. `--release` therefore fails
+on that row, and was not run.
 
-| Target | Specification | Release 1.1 (`release_11`) | Derivative (`sp_second`, revision A) |
+| Target | Specification | Release 1.1 (`release_11`) | Derivative (`release_12b`, revision A) |
 |---|---|---|---|
 | Die area | 7,000,000 um2 at most (derivative) | 8.504 mm2, 3,450.36 x 2,464.56 um | 6.683 mm2, 3,058.68 x 2,184.84 um |
+| Core area | reported | 8.369 mm2 | 6.563 mm2 |
 | Utilization | 53 +- 2% | 52.61% | 52.69% |
 | Macro area | reported | 3.513 mm2 | 2.601 mm2 |
-| Power, workload | 47.6 mW at most | 45.358 mW | 43.192 mW |
-| Setup | met, both modes, slow | +0.269 ns | +0.286 ns |
-| Hold | met at every corner | +0.005 ns at fast | +0.050 ns at fast |
-| Register clock mean | under 3 ns at slow (aim) | 3.076 ns by the sign-off command (aim not met) | 2.751 / 1.733 / 1.161 ns at slow / typical / fast by the sign-off command; 2.678 ns in the flow's report |
-| Register latency spread | reported | 1.263 / 0.871 / 0.621 ns | 0.741 / 0.507 / 0.374 ns (flow's report) |
-| Macro clock lead | 1.1 to 1.6 ns at slow | 1.525 ns | 1.432 ns (flow's report) |
-| Port-register skew | 0.5 ns | 0.395 / 0.210 / 0.121 ns | 0.297 / 0.189 / 0.115 ns |
-| Clock-pin slew | 150 ps at typical | 116.1 ps | 110.6 ps |
+| Power, workload | 47.6 mW at most | 45.358 mW | 43.175 mW |
+| Setup | met, both modes, slow | +0.269 ns | +0.236 ns (func), +1.381 ns (shift) |
+| Hold | met at every corner | +0.005 ns at fast | +0.050 ns at fast, +0.118 ns at slow |
+| Register clock mean | under 3 ns at slow (aim) | 3.076 ns by the sign-off command (aim not met) | 2.746 / 1.729 / 1.157 ns at slow / typical / fast by the sign-off command; 2.673 / 1.729 / 1.191 ns in the flow's report |
+| Register latency spread | reported | 1.263 / 0.871 / 0.621 ns | 0.657 / 0.454 / 0.329 ns (flow's report) |
+| Macro clock lead | 1.1 to 1.6 ns at slow | 1.525 ns (0.912 / 0.569 at typical / fast) | 1.453 ns (0.872 / 0.547 at typical / fast; flow's report) |
+| Port-register skew | 0.5 ns | 0.395 / 0.210 / 0.121 ns | 0.293 / 0.186 / 0.112 ns |
+| Clock-pin slew | 150 ps at typical | 116.1 ps | 111.5 ps |
 | Clock tree | reported | 2,802 cells, 0.0510 mm2 | 2,234 cells, 0.0419 mm2 |
-| Electrical | Liberty and SDC limits | no miss | no miss; worst slew 0.503 ns (limit 0.595), worst macro load 61.3 fF (limit 64) |
-| Static IR drop | 3% per rail | 0.197% VDD, 0.208% VSS | 0.2185% VDD, 0.2145% VSS on the derivative's own feed points (stand-in; the locked points cannot be used) |
+| Electrical | Liberty and SDC limits | no miss | no miss; worst data slew 0.525 ns (limit 0.595), worst macro load 63.95 fF (limit 64) |
+| Static IR drop | 3% per rail | 0.197% VDD, 0.208% VSS | 0.1933% VDD, 0.2109% VSS on the derivative's own feed points (stand-in; the locked points cannot be used) |
 | DRC, LVS | clean | no violation (862 rules), match | no violation (862 rules), match |
-| Revision B | 250 cells added or moved | 0 added; 3 cells rewired | 0 by the sign-off command's goals (`eco_count.py`: an antenna diode and one fill resized, 3 cells rewired); equivalence with the resynthesized patched netlist on 7,639 registers, 98 outputs, 3,948 macro inputs; setup +0.286 ns, hold +0.050 ns, 43.195 mW |
+| Revision B | 250 cells added or moved | 0 added; 3 cells rewired | 0 by the sign-off command's goals (`eco_count.py`: an antenna diode added, a fill cell resized and one removed, 3 cells rewired, equal to the committed except list); `frozen` 0 changes outside them; equivalence with the resynthesized patched netlist on 7,639 registers, 98 outputs, 3,948 macro inputs; setup +0.236 ns, hold +0.050 ns, 43.176 mW; `issue_seed` setup +2.333 ns at slow, hold +0.308 ns at fast |
 
 Power by class (`scripts/power_breakdown.py`, internal + switching, mW):
 
-| Class | Release 1.1 | Derivative |
+| Class | Release 1.1 | Derivative (`release_12b`) |
 |---|---|---|
 | registers | 14.15 + 0.53 | 14.01 + 0.53 |
-| clock tree | 5.73 + 6.14 | 5.28 + 5.81 |
+| clock tree | 5.73 + 6.14 | 5.28 + 5.79 |
 | line memories | 8.16 + 0.02 | 6.35 + 0.03 |
 | other SRAMs | 6.64 + 0.00 | 6.64 + 0.00 |
-| repair buffers on data nets | 0.38 + 1.67 | 0.45 + 2.16 |
-| hold buffers | 0.15 + 0.03 | 0.05 + 0.01 |
+| repair buffers on data nets | 0.38 + 1.67 | 0.46 + 2.16 |
+| hold buffers | 0.15 + 0.03 | 0.04 + 0.01 |
 | other logic and port buffers | 0.61 + 1.11 | 0.72 + 1.13 |
 
 The line memories take 6.39 mW, 0.78 of release 1.1's 8.18 mW, against the
-plan's budget of 0.70 (5.73 mW less the new registers' clock power); the
-64-bit accesses cost more than the plan's energy figures gave. The block as
-a whole is 2.17 mW under release 1.1.
+plan's budget of 0.70 (5.73 mW less the new registers' clock power). The
+cause is their write-data pins: the kit's models charge every toggle of
+`A_DIN`, enabled or not, and the four memories of a set share a write word
+whose newer half changes at every step. Those pins take 1.65 mW (0.56 mW in
+release 1.1); without them the ratio is 0.62. Registering the pair's newer
+pixel would give an estimated 0.71, and holding each memory's write data
+between its own writes 0.61 (`runs/sp_din.rst`, `scripts/line_memory_din.tcl`).
+Neither is in the RTL. The block as a whole is 2.18 mW under release 1.1.
 
 Closed: the RTL and its bench runs, coverage and mutants, the two breaks
 of findings D1 and D2 (8 and 11 of the 12 runs fail), the five-row
 floorplan and the outline fixed from the first pass, the tree with its lead
 inside 1.1 to 1.6 ns and its mean under 3 ns, closure of revision A apart
-from the two items above, revision B's metal change and `[frozen]` list,
-CI for the derivative.
+from the `ir` row, revision B's metal change and `[frozen]` list, the
+hand-off views of both revisions (built and checked in `release_12a` and
+`release_12b`), the derivative's rows of `runs/signoff.csv` (written by
+`release_12b`), CI for the derivative.
 
-Revision B's run on `signoff/tnr_sp_eco.toml` gave `SIGNOFF FAIL
-tnr_sp_eco: 28 passed; failed: frozen, record; open: ir`. Its `frozen`
-failed only on the except list that it read at its start, which named the
-antenna diode and two fill cells; the committed list of three cells passes
-`signoff run signoff/tnr_sp_eco.toml --only frozen` (8 of 8) on the same
-databases. Its own checks had not ended when this was written.
+Open:
 
-Open: the hand-off views of the derivative (not built), revision B's own
-checks and one whole sign-off run of it with the committed list, `make
-sp-signoff` from a clean checkout as the release
-run with `SIGNOFF_RECORD=1`, then `signoff run --release`, and the `ir`
-row, which only a power table for the derivative's die can close. On the
-derivative's routed netlist the scan flush (2,630 bits over nine chains),
-four-state and the floorplan check pass.
+- A release run of the current commit from an empty `build/` in a clean
+  checkout, then `signoff run --release` on both configurations.
+  `--release` fails on the pending `ir` row unless a power table for the
+  derivative's die is locked.
+- The line memories' power budget (above).
+- The mutants' five survivors on the derivative are those of release 1.1 at
+  the same lines of unchanged units (`runs/mutants_second.rst` gives why no
+  output can differ, from reading the RTL); no case was added for them.
 
 Targets and results
 -------------------
