@@ -528,6 +528,18 @@ columns and at least eight words. A write with ``A_REN`` low leaves
 ``A_DOUT`` as it was in the kit's model, and the registers hold the data in
 any case.
 
+The kit's models charge every toggle of a write-data pin (``A_DIN``), enabled
+or not, and the four memories of a set share the pair registers, whose newer
+half changes at every step. Each memory's write data is therefore the pair
+ANDed with its own write gate, ``pair_ready`` and the row's phase, which is
+open from the odd step that completes the pair to the even step that writes
+it; the other three memories hold zero. The gate and the pair come from
+registers, so the pins are steady in the write cycle. On the workload case
+this takes the line memories' write-data toggles from 3.09 to 1.29 million
+(``scripts/line_memory_toggles.sh``). The unit asserts that at most one gate
+is open, that every write finds its gate open, and that a closed gate leaves
+zero on the pins.
+
 A core reset in mid-row clears ``pair_ready``, so no write follows the reset,
 and leaves the memories with the rows written so far. No row reads them before
 they are rewritten: after ``INIT`` a frame starts at row 0, and each row reads

@@ -35,6 +35,9 @@ module tnr_line_buffers (
   logic [8:0]  address;
   logic [3:0]  read_request;
   logic [3:0]  write_request;
+  logic [3:0]  write_gate;
+  logic [47:0] cur_write_data [4];
+  logic [63:0] ref_write_data [4];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] cur_read_data [4];
   /* verilator lint_on UNUSEDSIGNAL */
@@ -109,12 +112,31 @@ module tnr_line_buffers (
     end
   end
 
+  // Write data: each memory sees the pair on its write-data pins only while
+  // its write is pending, from the odd step that completes the pair to the
+  // even step that writes it, and zero otherwise, since the kit's models
+  // charge every write-data toggle, enabled or not. The pair registers hold
+  // between steps, so the pins are steady in the write cycle.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_gate[b] = pair_ready && (write_phase == 2'(b));
+      cur_write_data[b] = {cur_bottom, cur_pair_low} & {48{write_gate[b]}};
+      ref_write_data[b] = {ref_bottom, ref_pair_low} & {64{write_gate[b]}};
+    end
+  end
+
   assign address = column[0] ? read_address[9:1] : write_word;
 
   always_ff @(posedge clk) begin
+    assert ($onehot0(write_gate))
+      else $error("tnr_line_buffers: write data open to more than one buffer");
     for (int b = 0; b < 4; b++) begin
       assert (!(read_request[b] && write_request[b]))
         else $error("tnr_line_buffers: read and write request on buffer %0d in one cycle", b);
+      assert (!write_request[b] || write_gate[b])
+        else $error("tnr_line_buffers: buffer %0d written with its write data gated off", b);
+      assert (write_gate[b] || (cur_write_data[b] == '0 && ref_write_data[b] == '0))
+        else $error("tnr_line_buffers: buffer %0d write data toggles with no write pending", b);
     end
   end
 
@@ -124,7 +146,7 @@ module tnr_line_buffers (
     .enable(read_request[0] || write_request[0]),
     .write(write_request[0]),
     .address(address),
-    .write_data({16'd0, cur_bottom, cur_pair_low}),
+    .write_data({16'd0, cur_write_data[0]}),
     .write_mask(64'h0000_ffff_ffff_ffff),
     .read_data(cur_read_data[0])
   );
@@ -134,7 +156,7 @@ module tnr_line_buffers (
     .enable(read_request[1] || write_request[1]),
     .write(write_request[1]),
     .address(address),
-    .write_data({16'd0, cur_bottom, cur_pair_low}),
+    .write_data({16'd0, cur_write_data[1]}),
     .write_mask(64'h0000_ffff_ffff_ffff),
     .read_data(cur_read_data[1])
   );
@@ -144,7 +166,7 @@ module tnr_line_buffers (
     .enable(read_request[2] || write_request[2]),
     .write(write_request[2]),
     .address(address),
-    .write_data({16'd0, cur_bottom, cur_pair_low}),
+    .write_data({16'd0, cur_write_data[2]}),
     .write_mask(64'h0000_ffff_ffff_ffff),
     .read_data(cur_read_data[2])
   );
@@ -154,7 +176,7 @@ module tnr_line_buffers (
     .enable(read_request[3] || write_request[3]),
     .write(write_request[3]),
     .address(address),
-    .write_data({16'd0, cur_bottom, cur_pair_low}),
+    .write_data({16'd0, cur_write_data[3]}),
     .write_mask(64'h0000_ffff_ffff_ffff),
     .read_data(cur_read_data[3])
   );
@@ -164,7 +186,7 @@ module tnr_line_buffers (
     .enable(read_request[0] || write_request[0]),
     .write(write_request[0]),
     .address(address),
-    .write_data({ref_bottom, ref_pair_low}),
+    .write_data(ref_write_data[0]),
     .write_mask(64'hffff_ffff_ffff_ffff),
     .read_data(ref_read_data[0])
   );
@@ -174,7 +196,7 @@ module tnr_line_buffers (
     .enable(read_request[1] || write_request[1]),
     .write(write_request[1]),
     .address(address),
-    .write_data({ref_bottom, ref_pair_low}),
+    .write_data(ref_write_data[1]),
     .write_mask(64'hffff_ffff_ffff_ffff),
     .read_data(ref_read_data[1])
   );
@@ -184,7 +206,7 @@ module tnr_line_buffers (
     .enable(read_request[2] || write_request[2]),
     .write(write_request[2]),
     .address(address),
-    .write_data({ref_bottom, ref_pair_low}),
+    .write_data(ref_write_data[2]),
     .write_mask(64'hffff_ffff_ffff_ffff),
     .read_data(ref_read_data[2])
   );
@@ -194,7 +216,7 @@ module tnr_line_buffers (
     .enable(read_request[3] || write_request[3]),
     .write(write_request[3]),
     .address(address),
-    .write_data({ref_bottom, ref_pair_low}),
+    .write_data(ref_write_data[3]),
     .write_mask(64'hffff_ffff_ffff_ffff),
     .read_data(ref_read_data[3])
   );

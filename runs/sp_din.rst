@@ -1,5 +1,5 @@
-Derivative SP: why the line memories miss their power budget
-===========================================================
+Derivative SP: the line memories' write-data power
+==================================================
 
 The derivative's line memories take 6.39 mW on the workload in
 ``sp_second`` (internal + switching, ``scripts/power_breakdown.py``),
@@ -87,7 +87,46 @@ Two write schemes were estimated by changing only the pins' toggle density
      - 4.707
      - 0.58
 
-Neither scheme is in the RTL. Either changes the derivative's RTL and
-needs its bench, coverage, mutants and a full pass again; the release run
-of the derivative was made on the RTL as built. The derivative's power,
-43.19 mW in ``sp_second``, is within the limit of 47.6 mW either way.
+Neither scheme was in the RTL of ``sp_second``, ``release_12a`` or
+``release_12b``. The derivative's power, 43.19 mW in ``sp_second``, is
+within the limit of 47.6 mW either way.
+
+The scheme taken: write data gated per memory
+---------------------------------------------
+
+``rtl/tnr_line_buffers_sp.sv`` now gives each memory the pair ANDed with its
+own write gate (``pair_ready`` and the row's phase), open from the odd step
+that completes a pair to the even step that writes it, and zero otherwise.
+It needs no register: the gate and the pair are registers already, and
+between a pair's two steps neither changes. A written memory's pins go from
+zero to the pair and back, so the scheme toggles about twice as many bits as
+``own_writes`` would, with 448 AND gates instead of 448 more flops.
+
+``scripts/line_memory_toggles.sh`` counts the write-data toggles of every
+single-port memory in the locked bench's workload case (``scripts/din_count.sv``
+bound into ``tnr_sram_1p``). Run on the RTL before and after the change:
+
+.. code-block:: text
+
+   memory     as built (2da0251)          gated
+              rises    falls              rises   falls
+   lb_cur_0   156,791  156,767            68,240  68,240
+   lb_ref_0   228,912  228,878            92,512  92,512
+   (lb_cur_1..3 and lb_ref_1..3 alike)
+   line memories: 3,085,392 toggles       1,286,082 toggles (0.417)
+
+The as-built count of one ``cur`` memory, 313,558 toggles in the
+workload's 308.5 us, is the 1.02 thousand million a second of the sign-off
+run's activity above. Scaling the write-data pins' 1.647 mW by 0.417 gives
+0.69 mW, and the line memories about 4.707 + 0.69 = 5.39 mW, 0.66 of
+release 1.1's 8.163 mW. That is an estimate from RTL toggles and the
+typical Liberty energies, without the AND gates' own power; the
+derivative's release run measures it.
+
+The script fails when the bench does not build, when the workload case does
+not pass, or when fewer than eight line memories report; with the pair's
+even half replaced by the odd one in ``lb_cur_0``'s write data it stopped
+with ``m_wb_tdata expected f31932ff actual f31c3309`` and
+``line_memory_toggles: FAIL, the workload case did not pass``, exit status 1.
+With the gate taken off ``ref_write_data`` the unit's assertion stopped the
+bench at 15,265 ns: ``buffer 0 write data toggles with no write pending``.
