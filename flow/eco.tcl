@@ -91,6 +91,11 @@ foreach inst [port_registers] {
   set net [lindex $leaves $index 0]
   dict set clock_touched [[$clock_pin getNet] getName] [$clock_pin getNet]
   dict set clock_touched [$net getName] $net
+  # From the second round on the clock nets come held from the round before
+  # (below), and a held net refuses the move: lift the hold of the two nets
+  # that change. Every clock net is held again before the repair.
+  [$clock_pin getNet] setDoNotTouch 0
+  $net setDoNotTouch 0
   $clock_pin disconnect
   $clock_pin connect $net
   lset leaves $index 5 [expr {[lindex $leaves $index 5] + 1}]
