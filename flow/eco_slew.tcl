@@ -19,13 +19,14 @@ set block [ord::get_db_block]
 # sg13g2_buf_8 goes halfway between the driver and the loads' centre;
 # otherwise the driver is sized up one step, a buffer or inverter to twice
 # its drive and another gate to the next drive of its kind. A register or
-# a macro is never sized here, so its net is split at any length; nets
-# driven by a port, and drivers at their largest drive, are listed and
-# left. (The derivative's release run left two
-# register outputs, labels_used[6] and [7], at 1.175 and 1.035 ns on wires
-# to the register file, and the sign-off command failed 11 pins over the
-# 1.0 ns limit; release 1.1's round leaves no net.) Setup, hold and the
-# clock tree are not repaired here.
+# a macro is never sized here, and a gate at its largest drive cannot be,
+# so their nets are split at any length; nets driven by a port are listed
+# and left. (The derivative's release run release_12a left two register
+# outputs, labels_used[6] and [7], at 1.175 and 1.035 ns on wires to the
+# register file, and the sign-off command failed 11 pins over the 1.0 ns
+# limit; release_12h left a sg13g2_nand2_2, the largest nand2, at 1.471 ns
+# on 460 um of wire to one buffer. Release 1.1's round leaves no net.)
+# Setup, hold and the clock tree are not repaired here.
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
 }
@@ -98,7 +99,9 @@ foreach entry $over {
     set sum_y [expr {$sum_y + $y}]
     incr loads
   }
-  if {$loads && ([microns $span] > 500 || $fixed_drive)} {
+  set next [next_drive [[[$driver getInst] getMaster] getName]]
+  set sizable [expr {!$fixed_drive && $next ne "" && [$next getName] ni $::env(DONT_USE_CELLS)}]
+  if {$loads && ([microns $span] > 500 || !$sizable)} {
     set x [microns [expr {($driver_x + $sum_x / $loads) / 2}]]
     set y [microns [expr {($driver_y + $sum_y / $loads) / 2}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location [list $x $y] \
@@ -108,10 +111,9 @@ foreach entry $over {
     incr split
     continue
   }
-  set next [next_drive [[[$driver getInst] getMaster] getName]]
-  if {$next eq "" || [$next getName] in $::env(DONT_USE_CELLS)} {
-    puts [format "net %s: %.3f ns of slew at slow, farthest load %.0f um away, driver at its largest drive, left" \
-      [$net getName] $worst [microns $span]]
+  if {!$sizable} {
+    puts [format "net %s: %.3f ns of slew at slow, no load and a driver at its largest drive, left" \
+      [$net getName] $worst]
     incr left
     continue
   }

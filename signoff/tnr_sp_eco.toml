@@ -15,13 +15,16 @@ odb = "build/tnr_sp/flow_revb/$final.odb"
 gds = "build/tnr_sp/flow_revb/$final.gds"
 
 # The except list is the one that make sp-eco-route derived on the
-# derivative's routed database (run sp_second, commit c6be5ab): spare group
-# 22's two gates and the issue_seed hold mux. The antenna diode on a
-# rerouted net and the fill beside it are no change to this check.
+# derivative's routed database (run release_12h, commit 2531165, the line
+# memories' write data gated): spare group 20's two gates and the
+# issue_seed hold mux. (On the RTL before the gating, runs sp_second to
+# release_12b, it was spare group 22 and u_labeler._3776_.) The antenna
+# diode on a rerouted net and the fill beside it are no change to this
+# check.
 [frozen]
 start = "build/tnr_sp/flow/6_final.odb"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement", "netlist"]
-except = ["spare_22_o21ai_1", "spare_22_and2_1", "u_labeler._3776_"]
+except = ["spare_20_o21ai_1", "spare_20_and2_1", "u_labeler._4662_"]
 reason = "revision B's seed term: the two spare gates leave their tie cell for both keep terms, loop_masked and the old a22oi term, and the issue_seed hold mux takes their output on A2"
 
 # change budget of the metal ECO
