@@ -253,6 +253,9 @@ SP). Bench runs are named by their case in ``tests/cases``.
        0.70 (``runs/sp_second.rst``). The finding missed the write-data
        pins, whose toggles the kit's models charge on every memory of a
        set at every step: 1.65 mW against release 1.1's 0.56 mW. Without
-       them the ratio is 0.62; registering the pair's newer pixel would give
-       an estimated 0.71, and holding each memory's write data between its
-       own writes 0.61 (``runs/sp_din.rst``). Neither is in the RTL.
+       them the ratio is 0.62 (``runs/sp_din.rst``). Each memory's write
+       data is now the pair gated by its own pending write, and the unit
+       asserts that a closed gate leaves zero on the pins. In
+       ``release_12h`` the line memories take 5.394 mW against 8.163 mW,
+       0.661 (``runs/release_12h.rst``). That run failed two other checks,
+       so the figure is not yet a signed-off one.

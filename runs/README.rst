@@ -450,3 +450,31 @@ macros.
        0.193% VDD, 0.211% VSS); 43.175 mW, 52.69%; register mean 2.746 ns;
        revision B 2 cells added or resized; release 1.1's last round
        byte-equal (``runs/release_12b.rst``)
+   * - ``release_12g``
+     - ``3bf748d``
+     - derivative SP with the line memories' write data gated, both
+       revisions from an empty ``build/`` in a clean checkout; stopped in
+       the second repair round
+     - +0.388 after the first round (sign-off extraction)
+     - 0
+     - -0.036 at fast before the second round's repair
+     - 0
+     - not ended
+     - ``ODB-0372``: a round after the first moved a port register's clock
+       pin onto a held net; fixed in ``2531165`` (``runs/release_12g.rst``)
+   * - ``release_12h``
+     - ``2531165``
+     - the same from an empty ``build/`` in a clean checkout, with
+       ``SIGNOFF_RECORD=1``; revision A's sign-off, revision B stopped at
+       its change count
+     - +0.252 (flow's last round, sign-off extraction)
+     - 0
+     - +0.050 at fast
+     - 0
+     - see the record
+     - revision A failed ``electrical`` (1.471 ns on a ``nand2_2`` net;
+       fixed in the slew round and seen to pass on this run's database) and
+       ``clocks`` (reset synchronizer 0.718 ns off the mean, open); line
+       memories 5.394 mW, 0.661 of release 1.1's; 43.449 mW in all; tree
+       2,461 cells; revision B's except list derived again
+       (``runs/release_12h.rst``)

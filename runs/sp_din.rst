@@ -120,8 +120,22 @@ workload's 308.5 us, is the 1.02 thousand million a second of the sign-off
 run's activity above. Scaling the write-data pins' 1.647 mW by 0.417 gives
 0.69 mW, and the line memories about 4.707 + 0.69 = 5.39 mW, 0.66 of
 release 1.1's 8.163 mW. That is an estimate from RTL toggles and the
-typical Liberty energies, without the AND gates' own power; the
-derivative's release run measures it.
+typical Liberty energies, without the AND gates' own power.
+
+Measured in ``release_12h`` (commit ``2531165``, ``runs/release_12h.rst``)
+with the same script on that run's sign-off folder:
+
+.. code-block:: text
+
+   line memories: 8, DIN pins: 512
+   measured mW 5.394
+   din_quiet mW 4.707
+
+5.394 mW is 0.661 of release 1.1's 8.163 mW, under the budget of 0.70; the
+write-data pins take 0.687 mW. The nets from the AND gates to the pins
+switch 0.41 mW more than the shared nets did (the unit's logic: 0.66 mW of
+switching against 0.26 mW in ``release_12b``), which the AND gates' scheme
+costs outside the memories.
 
 The script fails when the bench does not build, when the workload case does
 not pass, or when fewer than eight line memories report; with the pair's

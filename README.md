@@ -66,18 +66,40 @@ attributes, and its placed, tree and routed databases rebuild byte-equal
 The picture is the derivative's routed revision A (run `release_12b`),
 drawn as the one above: five macro rows, the line memories in rows 1 to 3.
 
-It is not released yet. The release run from an empty `build/` in a clean
-checkout (`release_12a`, commit `689a8a4`, `runs/release_12a.rst`) failed
-`electrical` on both revisions: the last repair round left two register
-outputs at 1.175 and 1.035 ns of slew against the 1.0 ns limit. Commit
-`53eb591` splits such nets too (release 1.1's round is unchanged by it),
-and the same checkout was run again from its last repair round
-(`release_12b`, `runs/release_12b.rst`): `SIGNOFF OPEN tnr_sp: 28 passed; open: ir` and `SIGNOFF OPEN tnr_sp_eco: 29 passed; open: ir` (`record` not applicable: each run wrote its rows of `runs/signoff.csv`), and the own checks passed on both routed databases. `ir` stands in
-`signoff/pending`: the locked `signoff/tnr.power.toml` holds release 1.1's
-feed points, most of which lie off the derivative's die, so the check
-cannot run; the same sign-off command with the derivative's own feed points
-(`signoff/tnr_sp_ir.toml`) stands in and passes. `--release` therefore fails
-on that row, and was not run.
+It is not released yet. Since `release_12b`, each line memory's write
+data is the pair gated by its own pending write (commit `3bf748d`,
+`doc/plan.rst`, Line-buffer schedule), which brings the line memories under
+their budget, and two faults of the repair rounds that the new placement
+met are fixed. The run records, newest first:
+
+- `release_12h` (commit `2531165`, empty `build/`, clean checkout,
+  `SIGNOFF_RECORD=1`, `runs/release_12h.rst`): revision A failed
+  `electrical` (a `sg13g2_nand2_2`, the largest NAND2, left at 1.471 ns
+  of slew by the slew round) and `clocks` (the reset synchronizer's
+  flops 0.718 ns after the register mean at slow, limit 0.5 ns); `ir` open
+  on its row; the other checks that ended passed. Revision B stopped at
+  `make sp-eco-route`: on the new netlist the change takes spare group 20
+  and the hold mux `u_labeler/_4662_`, not the committed except list, so
+  its sign-off step did not run. The slew round now splits a net whose
+  driver has no larger size, and on this run's last repair round that
+  passed `electrical` (worst 0.538 ns, limit 0.595); the except list now
+  names the new cells. The port-register skew is open.
+- `release_12g` (commit `3bf748d`, `runs/release_12g.rst`): stopped in the
+  second repair round (`ODB-0372`), since a round after the first found the
+  clock nets held when it moved a port register's clock pin; fixed in
+  `2531165`.
+- `release_12b` and `release_12a` (commits `53eb591` and `689a8a4`, the RTL
+  before the gating): `release_12a` failed `electrical` on two register
+  outputs; `release_12b`, the same checkout from its last repair round
+  after the fix, gave `SIGNOFF OPEN tnr_sp: 28 passed; open: ir` and
+  `SIGNOFF OPEN tnr_sp_eco: 29 passed; open: ir`. The table below holds
+  its figures.
+
+`ir` stands in `signoff/pending`: the locked `signoff/tnr.power.toml` holds
+release 1.1's feed points, most of which lie off the derivative's die, so
+the check cannot run; the same sign-off command with the derivative's own
+feed points (`signoff/tnr_sp_ir.toml`) stands in and passed in
+`release_12b`. `--release` therefore fails on that row, and was not run.
 
 | Target | Specification | Release 1.1 (`release_11`) | Derivative (`release_12b`, revision A) |
 |---|---|---|---|
@@ -111,32 +133,55 @@ Power by class (`scripts/power_breakdown.py`, internal + switching, mW):
 | hold buffers | 0.15 + 0.03 | 0.04 + 0.01 |
 | other logic and port buffers | 0.61 + 1.11 | 0.72 + 1.13 |
 
-The line memories take 6.39 mW, 0.78 of release 1.1's 8.18 mW, against the
-plan's budget of 0.70 (5.73 mW less the new registers' clock power). The
-cause is their write-data pins: the kit's models charge every toggle of
-`A_DIN`, enabled or not, and the four memories of a set share a write word
-whose newer half changes at every step. Those pins take 1.65 mW (0.56 mW in
-release 1.1); without them the ratio is 0.62. Registering the pair's newer
-pixel would give an estimated 0.71, and holding each memory's write data
-between its own writes 0.61 (`runs/sp_din.rst`, `scripts/line_memory_din.tcl`).
-Neither is in the RTL. The block as a whole is 2.18 mW under release 1.1.
+In `release_12b` the line memories took 6.39 mW, 0.78 of release 1.1's
+8.18 mW, against the plan's budget of 0.70 (5.73 mW less the new registers'
+clock power). The cause was their write-data pins: the kit's models charge
+every toggle of `A_DIN`, enabled or not, and the four memories of a set
+shared a write word whose newer half changes at every step; those pins
+took 1.65 mW (0.56 mW in release 1.1). With the write data gated per
+memory (commit `3bf748d`) the workload's write-data toggles fall from 3.09
+to 1.29 million (`scripts/line_memory_toggles.sh`), and in `release_12h`
+the line memories take 5.394 mW against release 1.1's 8.163 mW by
+`scripts/line_memory_din.tcl`, 0.661 (`runs/sp_din.rst`). The block's
+total in that run's power table is 43.449 mW against `release_12b`'s
+43.175 mW: the line memories give back 0.96 mW, but the tree there has 235
+more cells (199 more balance padding buffers, 2,461 cells, +1.10 mW), the
+AND gates' nets to the pins add 0.41 mW of switching, and repair buffers
+0.37 mW less (`runs/release_12h.rst`). Release 1.1 takes 45.358 mW.
 
 Closed: the RTL and its bench runs, coverage and mutants, the two breaks
 of findings D1 and D2 (8 and 11 of the 12 runs fail), the five-row
 floorplan and the outline fixed from the first pass, the tree with its lead
 inside 1.1 to 1.6 ns and its mean under 3 ns, closure of revision A apart
-from the `ir` row, revision B's metal change and `[frozen]` list, the
-hand-off views of both revisions (built and checked in `release_12a` and
-`release_12b`), the derivative's rows of `runs/signoff.csv` (written by
-`release_12b`), CI for the derivative.
+from the `ir` row on the RTL before the gating (`release_12b`), revision
+B's metal change and `[frozen]` list (derived again on `release_12h`'s
+base), the hand-off views of both revisions (built and checked in
+`release_12a` and `release_12b`; revision A's in `release_12h`), CI for the
+derivative, the line memories' power budget (0.661 of release 1.1's share
+in `release_12h`).
 
 Open:
 
+- The reset synchronizer's clock in `release_12h`: its flops arrive
+  0.718 ns after the register mean at slow (limit 0.5 ns). The tree
+  stage hung them on a far-load buffer fed from 580 um away, and the
+  repair rounds find no ungated leaf within 100 um to move them to (the
+  nearest is 784 um away).
+- The tree's padding in `release_12h`: the line buffers' step clock group
+  (the input pair, 57 registers) is 3.068 ns deep at slow against 2.562 ns
+  in `release_12b`, since with the AND gates between them and the
+  memories most of its registers moved to the south band and the group
+  spans 670 um; every group is padded towards it, 199 more padding
+  buffers, +1.10 mW. The block then takes 43.449 mW, 0.27 mW more than
+  `release_12b` despite the line memories' 0.96 mW less.
 - A release run of the current commit from an empty `build/` in a clean
   checkout, then `signoff run --release` on both configurations.
   `--release` fails on the pending `ir` row unless a power table for the
   derivative's die is locked.
-- The line memories' power budget (above).
+- The derivative's rows of `runs/signoff.csv` are `release_12b`'s, from
+  the RTL before the gating; `release_12h`'s `--record` rows were not
+  taken, since that run failed. The table and the power classes below are
+  `release_12b`'s.
 - The mutants' five survivors on the derivative are those of release 1.1 at
   the same lines of unchanged units (`runs/mutants_second.rst` gives why no
   output can differ, from reading the RTL); no case was added for them.
@@ -320,6 +365,7 @@ Use
 | `make views`, `make views-revb` | the hand-off views of the base in `build/views` and of revision B in `build/views_revb` (`doc/integration.rst`, Hand-off views), checked and listed with their checksums; `VIEWS_PARASITICS=DIR` takes the base's SPEF from another extraction of the same layout |
 | `make power-sources` | regenerates `signoff/tnr.power.toml`, the IR-drop feed points at the ends of the TopMetal2 straps |
 | `scripts/sim.sh CASE...` | the top-level bench in Verilator outside sign-off |
+| `scripts/line_memory_toggles.sh [OUTDIR]` | the derivative's workload case in Verilator with `scripts/din_count.sv` bound into `tnr_sram_1p`: each single-port memory's write-data toggles and writes (a measurement, `runs/sp_din.rst`); fails unless the case passes and all eight line memories report |
 | `make eco-bench` | builds revision B in `build/eco/src` from the sources and `eco/*.patch`, regenerates its cases with the patched generator, writes `build/eco/design.json` (the copy's paths named from the project's root, which `signoff/tnr_eco.toml` reads) and runs its twelve bench runs on the patched RTL. `scripts/eco_bench.sh --base-rtl CASE...` runs the patched bench with the base RTL on the named cases; `FIRST:SECOND` runs two cases in turn in one run |
 | `make eco-synth` | synthesizes the patched copy (`make eco-source` builds it alone) into `build/eco/orfs`, the netlist that revision B's equivalence proof compares with |
 | `make eco-route` | revision B in metal on the routed base `build/flow/6_final.odb` (`ECO_BASE=` names another): `flow/eco_revb.tcl` wires spare gates into the `issue_seed` cone and reroutes the touched nets, `scripts/eco_count.py` fails above 250 cells added, moved or resized, and again unless the changed cells, antenna diodes included, are the `[frozen]` except list of `signoff/tnr_eco.toml` (written to `build/flow_revb/eco_cells.txt`), and the result and its GDS go to `build/flow_revb`. `make eco-timing` times the changed cone on the sign-off extraction; `signoff run signoff/tnr_eco.toml` judges the result |
