@@ -110,9 +110,10 @@ loads, and found none: the nearest ungated ``clk_core`` leaves are 784 to
 822 um away (``clkbuf_trunk_west_3``'s, at 2.98 to 3.00 ns), and the leaves
 nearer are those of the register file's clock gates, which would gate the
 synchronizer. In ``release_12b`` (RTL before the gating) the same flops
-stood at (93.1, 892.1) and (110.9, 892.1) um on a leaf of
-``clkbuf_trunk_band1_3`` with its register group, and the worst port
-register was 0.293 ns off the mean. The gating moved the placement, and
+stood on the west edge too, at (13.4, 979.0) and (26.4, 982.8) um, on a
+leaf of ``clkbuf_trunk_band1_3`` (a ``sg13g2_buf_4`` beside them, fed by
+``clkbuf_branch_11``), and the worst port register was 0.293 ns off the
+mean. The gating moved the placement, and
 the tree builder then grouped the synchronizer with loads more than 300 um
 away. No fix was made in this run; it is open.
 
