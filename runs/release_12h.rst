@@ -41,9 +41,16 @@ route put the placed cells at 51.93% of the core (``release_12a``: 51.87%).
 Revision A
 ----------
 
-The sign-off command (``--record``) failed two checks; the others that had
-ended when this record was written passed, with ``ir`` open on its pending
-row:
+The sign-off command (``--record``), after 1 h 26 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tnr_sp (not signed off): 26 passed; failed: clocks, electrical; open: ir; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... synth_cells=34049 die_area_um2=6.6827e+06 core_area_um2=6.5633e+06 cell_area_um2=8.795e+05 wire_length_um=3.6821e+06 power_mw=43.449 period_ns=9.52 setup_slack_ns=0.25236 hold_slack_ns=0.050161
+
+``record`` wrote the run's figures to ``runs/signoff.csv`` in the run's
+checkout; they were not taken into the project, since the run failed. The
+two failures and the other checks:
 
 .. code-block:: text
 
@@ -53,7 +60,8 @@ row:
            fail port_skew/func/slow_1p08V_125C/clk_core: 0.7178 ns (at most 0.5), u_reset_core/stage_second$_DFF_PN0_/CLK at 3.643, mean 2.925; 1 of 366 port registers over
    PASS  lock, design, size, bench 16 of 16, structure, crossings, antenna, equiv, placement,
          parasitics, slack 39 of 39, corners, coverage, grid, exceptions, constrained, sdc,
-         gatesim 24 of 24, macros, routing, power 4 of 4
+         gatesim 24 of 24, macros, routing, power 4 of 4, mutants 2 of 2 (the five survivors
+         of release 1.1), rtl, lvs 13 of 13, drc 3 of 3, goals 5 of 5
    OPEN  ir           (the pending row)
 
 The line memories' power on this run's workload activity and extraction

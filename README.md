@@ -73,11 +73,12 @@ their budget, and two faults of the repair rounds that the new placement
 met are fixed. The run records, newest first:
 
 - `release_12h` (commit `2531165`, empty `build/`, clean checkout,
-  `SIGNOFF_RECORD=1`, `runs/release_12h.rst`): revision A failed
-  `electrical` (a `sg13g2_nand2_2`, the largest NAND2, left at 1.471 ns
-  of slew by the slew round) and `clocks` (the reset synchronizer's
-  flops 0.718 ns after the register mean at slow, limit 0.5 ns); `ir` open
-  on its row; the other checks that ended passed. Revision B stopped at
+  `SIGNOFF_RECORD=1`, `runs/release_12h.rst`): `SIGNOFF FAIL tnr_sp: 26
+  passed; failed: clocks, electrical; open: ir`. `electrical`: a
+  `sg13g2_nand2_2`, the largest NAND2, left at 1.471 ns of slew by the
+  slew round; `clocks`: the reset synchronizer's flops 0.718 ns after the
+  register mean at slow (limit 0.5 ns). DRC, LVS, bench, gatesim, equiv,
+  slack (+0.252 ns setup, +0.050 ns hold) and the rest passed. Revision B stopped at
   `make sp-eco-route`: on the new netlist the change takes spare group 20
   and the hold mux `u_labeler/_4662_`, not the committed except list, so
   its sign-off step did not run. The slew round now splits a net whose
