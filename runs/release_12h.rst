@@ -78,6 +78,19 @@ scripts/line_memory_din.tcl``):
 plan's 0.70; the estimate of ``runs/sp_din.rst`` was 5.39 mW. The
 write-data pins now take 0.687 mW, against 1.647 mW before the gating.
 
+Own checks on the routed revision A (``scripts/signoff.sh base``):
+
+.. code-block:: text
+
+   SCAN PASS 2630 bits checked over 9 chains
+   FOUR_STATE PASS control outputs known: 1100000010
+   signoff/tnr_sp_ir.toml --only power,ir: drop/VSS 0.18975 % (at most 3), drop/VDD 0.195 % (at most 3)
+   check_floorplan: utilization 53.02%, die aspect 1.400, 14 macros, 49156 placed cells; pass
+   signoff: base: 5 passed, 1 failed   (the failed step is the sign-off run above)
+
+The make then ended with an error at 00:13 of the machine's clock, since
+revision B's change count had failed (below).
+
 Slew: a gate at its largest drive
 ---------------------------------
 
