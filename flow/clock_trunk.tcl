@@ -35,17 +35,48 @@ foreach iterm [$core_net getITerms] {
   dict lappend sinks [lindex $best 0] [list $iterm $x $y]
 }
 
+# own taps
+# A design's macro file may name, in own_clock_taps, a region and the
+# instance prefix of registers that take a tap of their own at their
+# centroid, on a trunk branch with as many stages as the others, balanced
+# below like a band. The derivative's reset synchronizer needs one: it sits
+# by its port at the west end of band 1, 1,200 um from that band's tap, and
+# the builder hung it on a leaf 1,200 um east, 0.72 ns behind the register
+# mean at slow (release_12h). Release 1.1 names none.
+set own_regions {}
+if {[info exists ::own_clock_taps]} {
+  foreach {own prefix} $::own_clock_taps {
+    set moved {}
+    dict for {region members} $sinks {
+      set kept {}
+      foreach member $members {
+        if {[string first $prefix [[[lindex $member 0] getInst] getName]] == 0} {
+          lappend moved $member
+        } else {
+          lappend kept $member
+        }
+      }
+      if {[llength $kept]} { dict set sinks $region $kept } else { dict unset sinks $region }
+    }
+    if {![llength $moved]} { error "own clock tap $own: no clk_core sink under $prefix" }
+    dict set sinks $own $moved
+    lappend own_regions $own
+  }
+}
+
 # tap points
 # A tap sits at the centroid of its region's sinks, kept a halo and a little
 # more inside the region so that it lands on free rows.
 set inset [expr {$halo + 10.0}]
 set taps [dict create]
 dict for {region members} $sinks {
-  lassign [dict get $regions $region] left bottom right top
   set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
   set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
-  set x [expr {min(max($x, $left + $inset), $right - $inset)}]
-  set y [expr {min(max($y, $bottom + $inset), $top - $inset)}]
+  if {$region ni $own_regions} {
+    lassign [dict get $regions $region] left bottom right top
+    set x [expr {min(max($x, $left + $inset), $right - $inset)}]
+    set y [expr {min(max($y, $bottom + $inset), $top - $inset)}]
+  }
   dict set taps $region [list $x $y]
 }
 

@@ -28,6 +28,11 @@ set logic_bands {
   north {5 0}
 }
 
+# own clock taps: region, instance prefix (flow/clock_trunk.tcl)
+# The reset synchronizer sits by rst_core_n at the west end of band 1; on
+# that band's tree it came out 0.72 ns late (release_12h).
+set own_clock_taps {reset u_reset_core/}
+
 # clock regions
 # One region for each logic band, and one for the west end of rows 3 and 4,
 # which holds the register file.
