@@ -636,7 +636,22 @@ The tree is plan 1.1 on the new outline: a trunk to each band and to the
 west end of rows 3 and 4, balanced taps, the early macro branch with one
 entry for each of the five rows, and band 2's leaves at six loads or fewer.
 The aims stay those of release 1.1: a macro clock lead of 1.1 to 1.6 ns and a
-register mean under 3.0 ns at slow. The 1P 512x64 reads in 6.42 to 6.73 ns
+register mean under 3.0 ns at slow.
+
+One addition: the core reset synchronizer takes a tap of its own. It sits by
+``rst_core_n`` at the west end of band 1, about 1,200 um from that band's tap,
+and on the band's tree the builder hung it on a leaf 1,200 um east, behind
+long-wire buffers: in ``release_12h`` it reached its clock pin 0.718 ns after
+the register mean at slow, over the 0.5 ns port skew limit, and the ECO
+rounds found no ungated leaf within 100 um to move it to. The
+``own_clock_taps`` list in ``flow/macros_tnr_sp.tcl`` gives the registers
+under ``u_reset_core`` a tap at their centroid, on a trunk branch with the
+same three stages as the others, and the balance pads that tap like a band.
+At the tree stage of commit ``7d76616`` the synchronizer reads 3.163 ns at
+slow against a register mean of 3.120 ns (``4_cts_func.txt``); release 1.1
+names no such tap, and its ``4_cts.odb`` rebuilt byte-equal with the change.
+
+The 1P 512x64 reads in 6.42 to 6.73 ns
 at slow (7.55 ns for the 2P) and needs 1.05 ns of data hold at slow and
 0.41 ns at fast, which the lead covers.
 
