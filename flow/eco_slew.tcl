@@ -26,7 +26,8 @@ set block [ord::get_db_block]
 # register file, and the sign-off command failed 11 pins over the 1.0 ns
 # limit; release_12h left a sg13g2_nand2_2, the largest nand2, at 1.471 ns
 # on 460 um of wire to one buffer. Release 1.1's round leaves no net.)
-# Setup, hold and the clock tree are not repaired here.
+# Hold and the clock tree are not repaired here, and setup only where the
+# last repair round's rerouting left a miss (below).
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
 }
@@ -70,6 +71,26 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# setup missed on the extraction
+# A repair round's changes are timed on estimates and its reroute can make
+# them slower: in the derivative's release run release_12i each of the three
+# rounds added a buffer to a chain for a fanout miss, the router gave the
+# third round's sg13g2_buf_2 236 fF of wire, and setup went from +0.083 to
+# -0.317 ns at slow with no round left to repair it. Where setup is missed
+# on the extraction, its paths are repaired here by sizing and pin swaps
+# only: these keep every net's extracted wire, so the repair times them much
+# as sign-off will, and only the resized cells move. Release 1.1's last
+# round reads +0.090 ns and release_12h's +0.252 ns, which this leaves
+# alone.
+set setup_before [worst_slack -max -scene slow]
+if {$setup_before < 0} {
+  set_dont_use sg13g2_buf_1
+  repair_timing -setup -setup_margin 0.15 -sequence sizeup,swap -skip_last_gasp
+  puts [format "setup on the extraction: %.3f ns before, %.3f ns after sizing" \
+    $setup_before [worst_slack -max -scene slow]]
+}
+
 set split 0
 set sized 0
 set left 0
