@@ -478,3 +478,18 @@ macros.
        memories 5.394 mW, 0.661 of release 1.1's; 43.449 mW in all; tree
        2,461 cells; revision B's except list derived again
        (``runs/release_12h.rst``)
+   * - ``release_12i``
+     - ``7d76616``, slew round on ``27c6585``
+     - the same from an empty ``build/`` in a clean checkout, with
+       ``SIGNOFF_RECORD=1``, the reset synchronizer on a tap of its own;
+       the slew round and after rebuilt in the same checkout once it
+       repaired a setup miss
+     - +0.214 (sign-off)
+     - 0
+     - +0.050 at fast
+     - 0
+     - 0 (3 of 3 items)
+     - revision A ``SIGNOFF OPEN``, only ``ir`` open: port skew 0.437 ns
+       at a stream register (synchronizer no longer worst), 43.291 mW,
+       tree 2,448 cells; the third repair round had left -0.317 ns, which
+       the slew round now sizes away (``runs/release_12i.rst``)

@@ -29,19 +29,19 @@ tnr_eco,synth_cells,32560
 tnr_eco,timed_endpoints,41974
 tnr_eco,wire_length_um,3.83627e+06
 tnr_sp,bench_line_pixels_per_cycle,2
-tnr_sp,cell_area_um2,857433
+tnr_sp,cell_area_um2,880051
 tnr_sp,core_area_um2,6.56328e+06
 tnr_sp,die_area_um2,6.68273e+06
-tnr_sp,excepted_endpoints,18778
+tnr_sp,excepted_endpoints,18766
 tnr_sp,exceptions,8
-tnr_sp,hold_slack_ns,0.050011
+tnr_sp,hold_slack_ns,0.050372
 tnr_sp,max_delays_ns,9.52
 tnr_sp,period_ns,9.52
-tnr_sp,power_mw,43.1747
-tnr_sp,setup_slack_ns,0.236074
-tnr_sp,synth_cells,33386
-tnr_sp,timed_endpoints,42424
-tnr_sp,wire_length_um,3.61968e+06
+tnr_sp,power_mw,43.2912
+tnr_sp,setup_slack_ns,0.214
+tnr_sp,synth_cells,34049
+tnr_sp,timed_endpoints,42418
+tnr_sp,wire_length_um,3.68293e+06
 tnr_sp_eco,bench_line_pixels_per_cycle,2
 tnr_sp_eco,cell_area_um2,857438
 tnr_sp_eco,core_area_um2,6.56328e+06
