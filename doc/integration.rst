@@ -671,19 +671,19 @@ derivative's IR drop is judged with each strap fed 2.5 um inside the west and
 east edges (x = 2.5 and x = 3,056.18 um), the feed points of
 ``signoff/tnr_sp.power.toml``.
 
-In the derivative's run ``release_12b``, the mean ``clk_core`` arrival at
-the registers was 2.746 ns after the pin at the slow corner, 1.729 ns at
-typical and 1.157 ns at fast, and the mean ``clk_ring`` arrival 0.643,
-0.406 and 0.268 ns (sign-off command). The SRAM clock pins ran 1.453 ns
-ahead of the register mean at slow, 0.872 ns at typical and 0.547 ns at
-fast (flow's extraction, ``make sp-clock-corners``). Port registers arrived
-within 0.293, 0.186 and 0.112 ns of the mean (366 registers), and clock-pin
-slew reached 111.5 ps at typical. The static drop on the feed points above
-was 0.193% of the supply on ``VDD`` and 0.211% on ``VSS`` at 43.18 mW.
+In the derivative's run ``release_12i``, the mean ``clk_core`` arrival at
+the registers was 2.958 ns after the pin at the slow corner, 1.865 ns at
+typical and 1.251 ns at fast, and the mean ``clk_ring`` arrival 0.666,
+0.418 and 0.275 ns (sign-off command). The SRAM clock pins ran 1.554 ns
+ahead of the register mean at slow, 0.929 ns at typical and 0.582 ns at
+fast (flow's extraction, ``flow/clock_corners.tcl``). Port registers arrived
+within 0.437, 0.262 and 0.178 ns of the mean (366 registers), and clock-pin
+slew reached 97.8 ps at typical. The static drop on the feed points above
+was 0.198% of the supply on ``VDD`` and 0.189% on ``VSS`` at 43.29 mW.
 
 The derivative's hand-off views (``make sp-views``, ``make sp-views-revb``,
 into ``build/tnr_sp/views`` and ``build/tnr_sp/views_revb``) come from the
 same scripts and have the same file names as release 1.1's; ``make
-sp-signoff`` builds both sets. In ``release_12b`` both were written and
+sp-signoff`` builds both sets. In ``release_12i`` both were written and
 passed their checks (12 files each). Each Liberty model is written in an
 OpenROAD session of its own corner.

@@ -489,7 +489,8 @@ macros.
      - +0.050 at fast
      - 0
      - 0 (3 of 3 items)
-     - revision A ``SIGNOFF OPEN``, only ``ir`` open: port skew 0.437 ns
+     - both revisions ``SIGNOFF OPEN``, only ``ir`` open (28 and 29
+       passed); revision A: port skew 0.437 ns
        at a stream register (synchronizer no longer worst), 43.291 mW,
        tree 2,448 cells; the third repair round had left -0.317 ns, which
        the slew round now sizes away (``runs/release_12i.rst``)

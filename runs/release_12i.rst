@@ -157,8 +157,15 @@ The flow's report of the routed base (``6_final_func.txt``): register
 latency at slow min 2.586, mean 2.883, max 3.419 ns (spread 0.833), at
 typical mean 1.865 (spread 0.510), at fast mean 1.287 (spread 0.330); macro
 clock lead 1.554 ns at slow; clock tree 2,448 cells, 0.0448 mm2.
-``make clock-corners`` was not run, so the lead at typical and fast is not
-given here.
+``flow/clock_corners.tcl`` on the same extraction (run by hand with the
+make's settings, since the make was still running in the checkout) gives
+the lead at the other corners:
+
+.. code-block:: text
+
+   slow     mean arrival 2.883 ns; latest macro clock pin 1.329 ns at u_lines/lb_cur_0/g_512x64.u_macro/A_CLK; macro clock lead 1.554 ns
+   typical  mean arrival 1.865 ns; latest macro clock pin 0.936 ns; macro clock lead 0.929 ns
+   fast     mean arrival 1.287 ns; latest macro clock pin 0.705 ns; macro clock lead 0.582 ns
 
 Power by class (``python3 scripts/power_breakdown.py build/signoff/tnr_sp``,
 internal + switching, mW):
@@ -181,3 +188,61 @@ stage against 3.068 ns, still set by the line buffers' step-clock group
 
 ``record`` wrote revision A's figures to ``runs/signoff.csv`` in the run's
 checkout; they are committed with this record.
+
+Own checks on the routed revision A (``scripts/signoff.sh base``):
+
+.. code-block:: text
+
+   SCAN PASS 2630 bits checked over 9 chains
+   FOUR_STATE PASS control outputs known: 1100000010
+   signoff/tnr_sp_ir.toml --only power,ir: drop/VSS 0.18917 % (at most 3), drop/VDD 0.19767 % (at most 3)
+   check_floorplan: utilization 53.03%, die aspect 1.400, 14 macros, 49182 placed cells; pass
+   signoff: base: 6 passed, 0 failed
+
+Revision B
+----------
+
+``make sp-eco-route`` on this run's routed base (``eco_count.py``):
+
+.. code-block:: text
+
+   eco_count: 3 added, 0 moved, 1 resized, 2 removed
+     added ANTENNA_147, ANTENNA_148, FILLER_236_2857; resized FILLER_236_2853; removed FILLER_435_2777, FILLER_435_2779
+     rewired spare_20_and2_1, spare_20_o21ai_1, u_labeler/_4662_
+   eco_count: the 3 changed cells are the except list of signoff/tnr_sp_eco.toml
+   eco_count: PASS, 4 cells added, moved or resized, limit 250
+
+The changed cone on the sign-off extraction (``make sp-eco-timing``):
+``issue_seed`` setup +2.503 ns at slow, hold +0.270 ns at fast; the whole
+design setup +0.211 ns at slow, hold +0.050 ns at fast.
+
+The sign-off command (``--record``), started at about 04:12 and ended at
+06:07:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tnr_sp_eco (not signed off): 29 passed; open: ir; not applicable: rebuilt, levels, faults, record
+   figures: ... synth_cells=34545 die_area_um2=6.6827e+06 core_area_um2=6.5633e+06 cell_area_um2=8.8006e+05 wire_length_um=3.6837e+06 power_mw=43.292 period_ns=9.52 setup_slack_ns=0.2113 hold_slack_ns=0.050372 ... eco_cells=0
+   PASS  frozen 8 of 8 (frozen.except allows 3 changes), equiv 6 of 6, slack 39 of 39, clocks 16 of 16,
+         electrical 19 of 19, drc 3 of 3, lvs 13 of 13, mutants 2 of 2, and the rest
+   OPEN  ir           (the pending row)
+
+The make was stopped after this verdict, as ``scripts/signoff.sh revb``
+went on to its own checks, so that no run was left going.
+The same commands as in ``scripts/signoff.sh`` were run by hand on
+revision B's routed database, into scratch folders outside the build's
+own (the IR stand-in into ``build/tnr_sp/signoff_ir_revb_hand``):
+
+.. code-block:: text
+
+   SCAN PASS 2630 bits checked over 9 chains
+   FOUR_STATE PASS control outputs known: 1100000010
+   signoff/tnr_sp_ir.toml --only power,ir -D flow=flow_revb: drop/VSS 0.18917 %, drop/VDD 0.19767 % (at most 3)
+   check_floorplan: utilization 53.03%, die aspect 1.400, 14 macros, 49182 placed cells; pass
+   eco_count: PASS, 4 cells added, moved or resized, limit 250
+
+``build/tnr_sp/signoff_own/revb.status`` was therefore not written, and
+``make sp-signoff``'s summary line did not run in this run.
+
+Both configurations' ``--record`` rows are committed in
+``runs/signoff.csv``. ``signoff run --release`` has not been run on them.

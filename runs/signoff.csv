@@ -43,17 +43,17 @@ tnr_sp,synth_cells,34049
 tnr_sp,timed_endpoints,42418
 tnr_sp,wire_length_um,3.68293e+06
 tnr_sp_eco,bench_line_pixels_per_cycle,2
-tnr_sp_eco,cell_area_um2,857438
+tnr_sp_eco,cell_area_um2,880062
 tnr_sp_eco,core_area_um2,6.56328e+06
 tnr_sp_eco,die_area_um2,6.68273e+06
 tnr_sp_eco,eco_cells,0
-tnr_sp_eco,excepted_endpoints,18778
+tnr_sp_eco,excepted_endpoints,18766
 tnr_sp_eco,exceptions,8
-tnr_sp_eco,hold_slack_ns,0.050011
+tnr_sp_eco,hold_slack_ns,0.050372
 tnr_sp_eco,max_delays_ns,9.52
 tnr_sp_eco,period_ns,9.52
-tnr_sp_eco,power_mw,43.1761
-tnr_sp_eco,setup_slack_ns,0.236006
-tnr_sp_eco,synth_cells,34007
-tnr_sp_eco,timed_endpoints,42424
-tnr_sp_eco,wire_length_um,3.62025e+06
+tnr_sp_eco,power_mw,43.2919
+tnr_sp_eco,setup_slack_ns,0.211297
+tnr_sp_eco,synth_cells,34545
+tnr_sp_eco,timed_endpoints,42418
+tnr_sp_eco,wire_length_um,3.68369e+06

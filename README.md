@@ -63,126 +63,118 @@ attributes, and its placed, tree and routed databases rebuild byte-equal
 
 ![derivative routed layout by unit](runs/layout_sp_units.png)
 
-The picture is the derivative's routed revision A (run `release_12b`),
+The picture is the derivative's routed revision A (run `release_12i`),
 drawn as the one above: five macro rows, the line memories in rows 1 to 3.
 
-It is not released yet. Since `release_12b`, each line memory's write
-data is the pair gated by its own pending write (commit `3bf748d`,
-`doc/plan.rst`, Line-buffer schedule), which brings the line memories under
-their budget, and two faults of the repair rounds that the new placement
-met are fixed. The run records, newest first:
+It is not released yet. The figures below are those of `release_12i`
+(`runs/release_12i.rst`), built from an empty `build/` in a clean checkout
+of commit `7d76616` with `make -j3 sp-signoff NUM_CORES=7 SIGNOFF_JOBS=7
+SIGNOFF_RECORD=1`; its slew round and everything after it were rebuilt in
+the same checkout at commit `27c6585`, which changes only the slew round's
+script. Revision A: `SIGNOFF OPEN tnr_sp (not signed off): 28 passed; open:
+ir`, with `clocks`, `electrical`, `slack`, `drc` and `lvs` among the
+passes, and its `--record` rows are in `runs/signoff.csv`. Revision B: `SIGNOFF OPEN
+tnr_sp_eco (not signed off): 29 passed; open: ir`, with `frozen` and
+`equiv` among the passes, and its rows are there too. The project's own
+checks passed on both routed databases (revision B's were run by hand with
+`scripts/signoff.sh`'s commands, since the make was stopped after revision
+B's verdict; see the record).
 
-- `release_12h` (commit `2531165`, empty `build/`, clean checkout,
-  `SIGNOFF_RECORD=1`, `runs/release_12h.rst`): `SIGNOFF FAIL tnr_sp: 26
-  passed; failed: clocks, electrical; open: ir`. `electrical`: a
-  `sg13g2_nand2_2`, the largest NAND2, left at 1.471 ns of slew by the
-  slew round; `clocks`: the reset synchronizer's flops 0.718 ns after the
-  register mean at slow (limit 0.5 ns). DRC, LVS, bench, gatesim, equiv,
-  slack (+0.252 ns setup, +0.050 ns hold) and the rest passed. Revision B stopped at
-  `make sp-eco-route`: on the new netlist the change takes spare group 20
-  and the hold mux `u_labeler/_4662_`, not the committed except list, so
-  its sign-off step did not run. The slew round now splits a net whose
-  driver has no larger size, and on this run's last repair round that
-  passed `electrical` (worst 0.538 ns, limit 0.595); the except list now
-  names the new cells. The port-register skew is open.
+The run records, newest first:
+
+- `release_12i` (commits `7d76616` and `27c6585`): the reset synchronizer
+  has a clock tap of its own (`doc/plan.rst`, Derivative SP, Clocking and
+  power), and port-register skew is 0.437 ns at slow (limit 0.5), worst at a
+  stream input register; the synchronizer is not the worst at any corner.
+  The third repair round left a setup miss of -0.317 ns (a fanout buffer
+  that the router gave 236 fF of wire); the slew round now sizes cells on
+  the paths of a setup miss on the extraction, and the routed database
+  reads +0.214 ns at sign-off. Release 1.1's tree stage and last round
+  were run again with both changes and their databases are byte-equal to
+  `release_11`'s.
+- `release_12h` (commit `2531165`, `runs/release_12h.rst`): `SIGNOFF FAIL
+  tnr_sp: 26 passed; failed: clocks, electrical; open: ir`. `electrical`:
+  a `sg13g2_nand2_2` left at 1.471 ns of slew by the slew round (fixed in
+  `f4ba5bd`); `clocks`: the reset synchronizer's flops 0.718 ns after the
+  register mean at slow (fixed in `7d76616`). Revision B stopped at its
+  change count, whose except list was derived again.
 - `release_12g` (commit `3bf748d`, `runs/release_12g.rst`): stopped in the
-  second repair round (`ODB-0372`), since a round after the first found the
-  clock nets held when it moved a port register's clock pin; fixed in
-  `2531165`.
+  second repair round (`ODB-0372`); fixed in `2531165`.
 - `release_12b` and `release_12a` (commits `53eb591` and `689a8a4`, the RTL
-  before the gating): `release_12a` failed `electrical` on two register
-  outputs; `release_12b`, the same checkout from its last repair round
-  after the fix, gave `SIGNOFF OPEN tnr_sp: 28 passed; open: ir` and
-  `SIGNOFF OPEN tnr_sp_eco: 29 passed; open: ir`. The table below holds
-  its figures.
+  before the line memories' write data was gated): `release_12b` gave
+  `SIGNOFF OPEN` on both revisions with only `ir` open, but the line
+  memories took 0.78 of release 1.1's share against a budget of 0.70.
 
 `ir` stands in `signoff/pending`: the locked `signoff/tnr.power.toml` holds
 release 1.1's feed points, most of which lie off the derivative's die, so
 the check cannot run; the same sign-off command with the derivative's own
-feed points (`signoff/tnr_sp_ir.toml`) stands in and passed in
-`release_12b`. `--release` therefore fails on that row, and was not run.
+feed points (`signoff/tnr_sp_ir.toml`) stands in, and passed on `release_12i`'s revision A: 0.198% on `VDD` and 0.189% on `VSS`.
+`--release` therefore fails on that row; it has not been run on
+`release_12i`.
 
-| Target | Specification | Release 1.1 (`release_11`) | Derivative (`release_12b`, revision A) |
+| Target | Specification | Release 1.1 (`release_11`) | Derivative (`release_12i`, revision A) |
 |---|---|---|---|
 | Die area | 7,000,000 um2 at most (derivative) | 8.504 mm2, 3,450.36 x 2,464.56 um | 6.683 mm2, 3,058.68 x 2,184.84 um |
 | Core area | reported | 8.369 mm2 | 6.563 mm2 |
-| Utilization | 53 +- 2% | 52.61% | 52.69% |
+| Utilization | 53 +- 2% | 52.61% | 53.04% |
 | Macro area | reported | 3.513 mm2 | 2.601 mm2 |
-| Power, workload | 47.6 mW at most | 45.358 mW | 43.175 mW |
-| Setup | met, both modes, slow | +0.269 ns | +0.236 ns (func), +1.381 ns (shift) |
-| Hold | met at every corner | +0.005 ns at fast | +0.050 ns at fast, +0.118 ns at slow |
-| Register clock mean | under 3 ns at slow (aim) | 3.076 ns by the sign-off command (aim not met) | 2.746 / 1.729 / 1.157 ns at slow / typical / fast by the sign-off command; 2.673 / 1.729 / 1.191 ns in the flow's report |
-| Register latency spread | reported | 1.263 / 0.871 / 0.621 ns | 0.657 / 0.454 / 0.329 ns (flow's report) |
-| Macro clock lead | 1.1 to 1.6 ns at slow | 1.525 ns (0.912 / 0.569 at typical / fast) | 1.453 ns (0.872 / 0.547 at typical / fast; flow's report) |
-| Port-register skew | 0.5 ns | 0.395 / 0.210 / 0.121 ns | 0.293 / 0.186 / 0.112 ns |
-| Clock-pin slew | 150 ps at typical | 116.1 ps | 111.5 ps |
-| Clock tree | reported | 2,802 cells, 0.0510 mm2 | 2,234 cells, 0.0419 mm2 |
-| Electrical | Liberty and SDC limits | no miss | no miss; worst data slew 0.525 ns (limit 0.595), worst macro load 63.95 fF (limit 64) |
-| Static IR drop | 3% per rail | 0.197% VDD, 0.208% VSS | 0.1933% VDD, 0.2109% VSS on the derivative's own feed points (stand-in; the locked points cannot be used) |
-| DRC, LVS | clean | no violation (862 rules), match | no violation (862 rules), match |
-| Revision B | 250 cells added or moved | 0 added; 3 cells rewired | 0 by the sign-off command's goals (`eco_count.py`: an antenna diode added, a fill cell resized and one removed, 3 cells rewired, equal to the committed except list); `frozen` 0 changes outside them; equivalence with the resynthesized patched netlist on 7,639 registers, 98 outputs, 3,948 macro inputs; setup +0.236 ns, hold +0.050 ns, 43.176 mW; `issue_seed` setup +2.333 ns at slow, hold +0.308 ns at fast |
+| Power, workload | 47.6 mW at most | 45.358 mW | 43.291 mW |
+| Setup | met, both modes, slow | +0.269 ns | +0.214 ns (func), +1.485 ns (shift) |
+| Hold | met at every corner | +0.005 ns at fast | +0.050 ns at fast, +0.075 ns at slow |
+| Register clock mean | under 3 ns at slow (aim) | 3.076 ns by the sign-off command (aim not met) | 2.958 / 1.865 / 1.251 ns at slow / typical / fast by the sign-off command; 2.883 / 1.865 / 1.287 ns in the flow's report |
+| Register latency spread | reported | 1.263 / 0.871 / 0.621 ns | 0.833 / 0.510 / 0.330 ns (flow's report) |
+| Macro clock lead | 1.1 to 1.6 ns at slow | 1.525 ns (0.912 / 0.569 at typical / fast) | 1.554 ns (0.929 / 0.582 at typical / fast; flow's extraction, `flow/clock_corners.tcl`) |
+| Port-register skew | 0.5 ns | 0.395 / 0.210 / 0.121 ns | 0.437 / 0.262 / 0.178 ns |
+| Clock-pin slew | 150 ps at typical | 116.1 ps | 97.8 ps |
+| Clock tree | reported | 2,802 cells, 0.0510 mm2 | 2,448 cells, 0.0448 mm2 |
+| Electrical | Liberty and SDC limits | no miss | no miss; worst data slew 0.539 ns (limit 0.595), worst macro load 53.07 fF (limit 64) |
+| Static IR drop | 3% per rail | 0.197% VDD, 0.208% VSS | 0.198% VDD, 0.189% VSS on the derivative's own feed points (stand-in; the locked points cannot be used) |
+| DRC, LVS | clean | no violation (862 rules), match | no violation (3 of 3 items), match (13 of 13) |
+| Revision B | 250 cells added or moved | 0 added; 3 cells rewired | 0 by the sign-off command's goals (`eco_cells=0`; `eco_count.py`: 2 antenna diodes and a fill cell added, a fill cell resized and two removed, 3 cells rewired, equal to the committed except list); `frozen` 8 of 8; equivalence with the resynthesized patched netlist (6 of 6); setup +0.211 ns, hold +0.050 ns, 43.292 mW; `issue_seed` setup +2.503 ns at slow, hold +0.270 ns at fast |
 
 Power by class (`scripts/power_breakdown.py`, internal + switching, mW):
 
-| Class | Release 1.1 | Derivative (`release_12b`) |
+| Class | Release 1.1 | Derivative (`release_12i`) |
 |---|---|---|
-| registers | 14.15 + 0.53 | 14.01 + 0.53 |
-| clock tree | 5.73 + 6.14 | 5.28 + 5.79 |
-| line memories | 8.16 + 0.02 | 6.35 + 0.03 |
+| registers | 14.15 + 0.53 | 14.01 + 0.50 |
+| clock tree | 5.73 + 6.14 | 6.03 + 5.97 |
+| line memories | 8.16 + 0.02 | 5.39 + 0.03 |
 | other SRAMs | 6.64 + 0.00 | 6.64 + 0.00 |
-| repair buffers on data nets | 0.38 + 1.67 | 0.46 + 2.16 |
-| hold buffers | 0.15 + 0.03 | 0.04 + 0.01 |
-| other logic and port buffers | 0.61 + 1.11 | 0.72 + 1.13 |
+| repair buffers on data nets | 0.38 + 1.67 | 0.36 + 1.88 |
+| hold buffers | 0.15 + 0.03 | 0.12 + 0.03 |
+| other logic and port buffers | 0.61 + 1.11 | 0.75 + 1.56 |
 
-In `release_12b` the line memories took 6.39 mW, 0.78 of release 1.1's
-8.18 mW, against the plan's budget of 0.70 (5.73 mW less the new registers'
-clock power). The cause was their write-data pins: the kit's models charge
-every toggle of `A_DIN`, enabled or not, and the four memories of a set
-shared a write word whose newer half changes at every step; those pins
-took 1.65 mW (0.56 mW in release 1.1). With the write data gated per
-memory (commit `3bf748d`) the workload's write-data toggles fall from 3.09
-to 1.29 million (`scripts/line_memory_toggles.sh`), and in `release_12h`
-the line memories take 5.394 mW against release 1.1's 8.163 mW by
-`scripts/line_memory_din.tcl`, 0.661 (`runs/sp_din.rst`). The block's
-total in that run's power table is 43.449 mW against `release_12b`'s
-43.175 mW: the line memories give back 0.96 mW, but the tree there has 235
-more cells (199 more balance padding buffers, 2,461 cells, +1.10 mW), the
-AND gates' nets to the pins add 0.41 mW of switching, and repair buffers
-0.37 mW less (`runs/release_12h.rst`). Release 1.1 takes 45.358 mW.
+The line memories take 5.394 mW, 0.661 of release 1.1's 8.163 mW, under the
+plan's 0.70 (`runs/sp_din.rst`, `runs/release_12h.rst`): each line memory's
+write data is the pair gated by its own pending write (commit `3bf748d`),
+which cuts the workload's write-data toggles from 3.09 to 1.29 million
+(`scripts/line_memory_toggles.sh`). The tree costs more than in
+`release_12b` (12.00 against 11.07 mW): its balance target is set by the
+line buffers' step-clock group, whose 57 registers spread over 670 um
+since the gating, and every group is padded towards it.
 
 Closed: the RTL and its bench runs, coverage and mutants, the two breaks
 of findings D1 and D2 (8 and 11 of the 12 runs fail), the five-row
 floorplan and the outline fixed from the first pass, the tree with its lead
-inside 1.1 to 1.6 ns and its mean under 3 ns, closure of revision A apart
-from the `ir` row on the RTL before the gating (`release_12b`), revision
-B's metal change and `[frozen]` list (derived again on `release_12h`'s
-base), the hand-off views of both revisions (built and checked in
-`release_12a` and `release_12b`; revision A's in `release_12h`), CI for the
-derivative, the line memories' power budget (0.661 of release 1.1's share
-in `release_12h`).
+inside 1.1 to 1.6 ns and its mean under 3 ns, the reset synchronizer's
+port skew, closure of both revisions apart from the `ir` row (`release_12i`),
+revision B's metal change and `[frozen]` list, the hand-off views of both
+revisions, CI for the derivative, the line memories' power budget.
 
 Open:
 
-- The reset synchronizer's clock in `release_12h`: its flops arrive
-  0.718 ns after the register mean at slow (limit 0.5 ns). The tree
-  stage hung them on a far-load buffer fed from 580 um away, and the
-  repair rounds find no ungated leaf within 100 um to move them to (the
-  nearest is 784 um away).
-- The tree's padding in `release_12h`: the line buffers' step clock group
-  (the input pair, 57 registers) is 3.068 ns deep at slow against 2.562 ns
-  in `release_12b`, since with the AND gates between them and the
-  memories most of its registers moved to the south band and the group
-  spans 670 um; every group is padded towards it, 199 more padding
-  buffers, +1.10 mW. The block then takes 43.449 mW, 0.27 mW more than
-  `release_12b` despite the line memories' 0.96 mW less.
-- A release run of the current commit from an empty `build/` in a clean
-  checkout, then `signoff run --release` on both configurations.
-  `--release` fails on the pending `ir` row unless a power table for the
+- `signoff run --release` on `tnr_sp` and `tnr_sp_eco` after `release_12i`;
+  it fails on the pending `ir` row unless a power table for the
   derivative's die is locked.
-- The derivative's rows of `runs/signoff.csv` are `release_12b`'s, from
-  the RTL before the gating; `release_12h`'s `--record` rows were not
-  taken, since that run failed. The table and the power classes below are
-  `release_12b`'s.
+- The tree's padding: the line buffers' step-clock group is the deepest
+  (3.111 ns at slow at the tree stage of `release_12i`), so the tree has
+  about 190 more padding buffers than in `release_12b` (513 against 326),
+  about 1 mW. Ideas
+  not tried: keeping the group in one band by a placement region, or a
+  copy of the pair registers beside each memory row.
+- The worst port register, `u_stream_in/u_ref_buffer/head_data[15]`, is
+  0.437 ns after the mean at slow, 0.063 ns inside the limit; the repair
+  rounds leave it, since it is alone on its clock net.
 - The mutants' five survivors on the derivative are those of release 1.1 at
   the same lines of unchanged units (`runs/mutants_second.rst` gives why no
   output can differ, from reading the RTL); no case was added for them.
