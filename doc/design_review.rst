@@ -102,9 +102,11 @@ SP). Bench runs are named by their case in ``tests/cases``.
        numbers of beats, so the join pairs pixels with reference beats four
        pixels away in every later frame.
      - serious
-     - In ``WAIT_SOF`` each stream drops beats up to its own ``tuser``, and a
-       frame starts only when both heads carry ``tuser``.
-     - ``core_reset`` run with unequal buffer fill
+     - In ``WAIT_SOF`` each stream drops beats up to its own ``tuser``, the
+       two start beats are taken only in the same cycle, and a frame starts
+       only when both heads carry ``tuser``.
+     - ``core_reset`` run with unequal buffer fill; ``wait_sof_reset`` run,
+       a core reset while ``s_pix`` offers its start beat alone
    * - R11
      - A reset of one domain cleared flops of the other asynchronously, which
        can leave a clock gate latch or staging bits half loaded.

@@ -168,15 +168,37 @@ cycle ``c`` can be popped from cycle ``c+1``.
 these hold in cycle ``c``:
 
 * the core is ready (out of reset and past ``INIT``),
-* the state is ``WAIT_SOF``, or the state is ``FRAME`` and the number of
-  steps of the frame taken so far plus ``occ(c)`` is below ``P*H``,
+* the state is ``FRAME`` and the number of steps of the frame taken so far
+  plus ``occ(c)`` is below ``P*H``, or the state is ``WAIT_SOF`` and the
+  port may take its beat by the rule below,
 * the port's own ``occ(c) < 3``.
+
+In ``WAIT_SOF`` a port takes only a beat that it has already seen. When a
+port offered a beat in cycle ``c-1`` without a transfer (``tvalid`` 1,
+``tready`` 0), AXI4-Stream requires the source to hold that beat into cycle
+``c``, and the port may take it in cycle ``c`` when
+
+* its ``tuser`` is 0 (the beat is then dropped, see Frame sequence, or kept
+  behind a start beat already in the buffer),
+* or the other port also offered a beat with ``tuser = 1`` in cycle ``c-1``
+  without a transfer, so that the two start beats are taken in the same
+  cycle ``c``,
+* or the head of the other port's buffer is a start beat in cycle ``c-1``.
+
+Both ports may also take a beat in two cycles whatever was offered: in the
+cycle after both start beats were taken, which is the cycle that starts the
+frame, and in the first cycle after ``INIT``. So a start beat is taken
+without the other port's only in the first cycle after ``INIT``, when one
+port offers its start beat there and the other port none. At any other time
+a core reset loses both start beats or neither. A port drops at most one
+beat every two cycles, and a start beat first offered in ``WAIT_SOF`` is
+taken in the next cycle at the earliest.
 
 So a port takes exactly the ``P*H`` beats of a frame, counting the beats
 waiting in its buffer when the frame starts, and no beat of the next frame
-before ``WAIT_SOF``. The third place lets the port take a beat in the cycle
-that starts a frame, so the first line of a frame also arrives at two pixels
-per cycle.
+before ``WAIT_SOF``. Start beats that wait at both sources while the state is
+``DRAIN`` or ``RESOLVE`` are taken in the first cycle of ``WAIT_SOF``, and the
+first line of a frame arrives at two pixels per cycle.
 
 Output buffers
 ~~~~~~~~~~~~~~
@@ -220,9 +242,11 @@ The core is in one of five states.
    * - ``INIT``
      - Memories are cleared. It lasts 1028 cycles after the core leaves reset.
    * - ``WAIT_SOF``
-     - Streams are aligned on ``tuser``. In each cycle, each input buffer
-       whose head beat has ``tuser = 0`` drops that beat. When both heads are
-       present and both have ``tuser = 1`` in cycle ``c``, the frame starts:
+     - Streams are aligned on ``tuser``. Each port takes beats with
+       ``tuser = 0`` on its own, and the start beats of both ports together
+       (Input buffers). In each cycle, each input buffer whose head beat has
+       ``tuser = 0`` drops that beat. When both heads are present and both
+       have ``tuser = 1`` in cycle ``c``, the frame starts:
        the state is ``FRAME`` from cycle ``c+1``, and, if a commit is pending
        in cycle ``c``, the active copies of all staged registers are loaded
        from the staging registers at edge ``c+1`` and the pending flag is
@@ -558,6 +582,13 @@ Where requests meet
      - Not taken: ``tready`` is low until ``WAIT_SOF``.
    * - A stream that restarts in mid-frame after a core reset
      - Beats are dropped on each stream separately until its own ``tuser``.
+       The start beats are then taken on both ports in one cycle.
+   * - A start beat on one port in ``WAIT_SOF`` while the other port offers
+       none, or a beat with ``tuser = 0``
+     - Not taken, except in the first cycle after ``INIT``: the port's
+       ``tready`` stays low until the other port also offers its start beat.
+       A core reset in the meantime loses no start beat, so the first frame
+       after it joins the same frame on both streams.
 
 Derivative SP
 -------------

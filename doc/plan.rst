@@ -234,8 +234,11 @@ After a core reset, memories hold no valid contents, so the ``INIT`` state
 clears the merge table, statistics, label map and ghost mask in 1,028 cycles
 with both input ``tready`` low. The first beat can be accepted 1,029 cycles
 after the synchronizer's first stage samples the reset high. Each input stream
-then drops beats up to its own ``tuser``, so streams restart aligned even if
-their buffers held different numbers of beats when the reset came.
+then drops beats up to its own ``tuser``, and the start beats of the two
+streams are only ever taken in the same cycle (interface, Input buffers). So
+streams restart aligned even if their buffers held different numbers of beats
+when the reset came, and a reset between frames never keeps one stream's
+start beat without the other's.
 
 Units
 -----

@@ -363,6 +363,8 @@ class Core:
         self.resolve_left = 0
         self.pix = deque()
         self.ref = deque()
+        self.pix_take = False
+        self.ref_take = False
         self.wb = deque()
         self.dm = deque()
         self.wb_last = (0, 0, 0)
@@ -389,9 +391,9 @@ class Core:
     def frame_steps(self):
         return self.config.pairs * (self.config.height + 2) + 8
 
-    def input_ready(self, buffer):
+    def input_ready(self, buffer, take):
         if self.state == WAIT_SOF:
-            open_state = True
+            open_state = take
         else:
             open_state = self.state == FRAME and self.steps + len(buffer) < self.frame_limit()
         return int(bool(self.ready) and open_state and len(buffer) < INPUT_DEPTH)
@@ -400,8 +402,8 @@ class Core:
         wb = self.wb[0] if self.wb else self.wb_last
         dm = self.dm[0] if self.dm else self.dm_last
         return {
-            "s_pix_tready": self.input_ready(self.pix),
-            "s_ref_tready": self.input_ready(self.ref),
+            "s_pix_tready": self.input_ready(self.pix, self.pix_take),
+            "s_ref_tready": self.input_ready(self.ref, self.ref_take),
             "m_wb_tvalid": int(bool(self.wb)),
             "m_wb_tdata": wb[0], "m_wb_tlast": wb[1], "m_wb_tuser": wb[2],
             "m_dm_tvalid": int(bool(self.dm)),
@@ -451,8 +453,10 @@ class Core:
         if not running:
             return
 
-        pix_ready = self.input_ready(self.pix)
-        ref_ready = self.input_ready(self.ref)
+        pix_ready = self.input_ready(self.pix, self.pix_take)
+        ref_ready = self.input_ready(self.ref, self.ref_take)
+        pix_start_head = bool(self.pix) and self.pix[0][2]
+        ref_start_head = bool(self.ref) and self.ref[0][2]
         wb_pop = bool(self.wb) and inputs["m_wb_tready"]
         dm_pop = bool(self.dm) and inputs["m_dm_tready"]
         queue_length = len(self.queue)
@@ -573,6 +577,22 @@ class Core:
             self.pix.append((inputs["s_pix_tdata"], inputs["s_pix_tlast"], inputs["s_pix_tuser"]))
         if inputs["s_ref_tvalid"] and ref_ready:
             self.ref.append((inputs["s_ref_tdata"], inputs["s_ref_tlast"], inputs["s_ref_tuser"]))
+
+        # beats offered and not taken stay offered in the next cycle, so in
+        # WAIT_SOF a port opens only for a beat already seen: one without
+        # tuser is dropped, and start beats are taken on both ports at once;
+        # after INIT both open once, and a start beat taken alone then lets
+        # the other port's start beat in
+        pix_held = inputs["s_pix_tvalid"] and not pix_ready
+        ref_held = inputs["s_ref_tvalid"] and not ref_ready
+        start_held = pix_held and ref_held and inputs["s_pix_tuser"] and inputs["s_ref_tuser"]
+        start_taken = (inputs["s_pix_tvalid"] and pix_ready and inputs["s_pix_tuser"]
+                       and inputs["s_ref_tvalid"] and ref_ready and inputs["s_ref_tuser"])
+        after_init = self.state == INIT
+        self.pix_take = after_init or start_taken or (
+            pix_held and (not inputs["s_pix_tuser"] or start_held or ref_start_head))
+        self.ref_take = after_init or start_taken or (
+            ref_held and (not inputs["s_ref_tuser"] or start_held or pix_start_head))
         if wb_pop:
             self.wb_last = self.wb.popleft()
         if dm_pop:

@@ -7,6 +7,7 @@ module tnr_input_buffer #(
   input  logic             in_valid,
   output logic             in_ready,
   input  logic             accept_wait,
+  input  logic             wait_take,
   input  logic             accept_frame,
   input  logic             frame_start,
   input  logic [10:0]      pair_count,
@@ -78,7 +79,7 @@ module tnr_input_buffer #(
       occupancy <= occupancy_next;
       taken_column <= taken_column_next;
       taken_row <= taken_row_next;
-      in_ready <= (occupancy_next != 2'd3) && (accept_wait || (accept_frame && frame_open_next));
+      in_ready <= (occupancy_next != 2'd3) && ((accept_wait && wait_take) || (accept_frame && frame_open_next));
     end
   end
 

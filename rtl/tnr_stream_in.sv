@@ -13,6 +13,7 @@ module tnr_stream_in (
   input  logic        s_ref_tlast,
   input  logic        s_ref_tuser,
 
+  input  logic        init_active,
   input  logic        accept_wait,
   input  logic        accept_frame,
   input  logic        frame_start,
@@ -39,9 +40,29 @@ module tnr_stream_in (
   logic        ref_head_last;
   logic        pix_pop;
   logic        ref_pop;
+  logic        pix_held;
+  logic        ref_held;
+  logic        start_held;
+  logic        start_taken;
+  logic        pix_wait_take;
+  logic        ref_wait_take;
 
   assign pix_pop = input_step || (wait_sof && pix_present && !pix_head_user);
   assign ref_pop = input_step || (wait_sof && ref_present && !ref_head_user);
+
+  // A source must hold a beat that was not taken, so in WAIT_SOF a port opens
+  // only for a beat already seen. One without tuser is dropped, and the start
+  // beats are taken on both ports in one cycle, so that a core reset loses
+  // both of them or neither. Both ports stay open in the cycle that starts
+  // the frame, so that the first line is taken at two pixels a cycle.
+  // Both also open in the first cycle after INIT, whatever is offered, and a
+  // start beat taken alone there lets the other port's start beat in.
+  assign pix_held = s_pix_tvalid && !s_pix_tready;
+  assign ref_held = s_ref_tvalid && !s_ref_tready;
+  assign start_held = pix_held && ref_held && s_pix_tuser && s_ref_tuser;
+  assign start_taken = s_pix_tvalid && s_pix_tready && s_pix_tuser && s_ref_tvalid && s_ref_tready && s_ref_tuser;
+  assign pix_wait_take = init_active || start_taken || (pix_held && (!s_pix_tuser || start_held || (ref_present && ref_head_user)));
+  assign ref_wait_take = init_active || start_taken || (ref_held && (!s_ref_tuser || start_held || (pix_present && pix_head_user)));
 
   tnr_input_buffer #(
     .WIDTH(26)
@@ -52,6 +73,7 @@ module tnr_stream_in (
     .in_valid(s_pix_tvalid),
     .in_ready(s_pix_tready),
     .accept_wait(accept_wait),
+    .wait_take(pix_wait_take),
     .accept_frame(accept_frame),
     .frame_start(frame_start),
     .pair_count(pair_count),
@@ -70,6 +92,7 @@ module tnr_stream_in (
     .in_valid(s_ref_tvalid),
     .in_ready(s_ref_tready),
     .accept_wait(accept_wait),
+    .wait_take(ref_wait_take),
     .accept_frame(accept_frame),
     .frame_start(frame_start),
     .pair_count(pair_count),
