@@ -246,6 +246,16 @@ block's register mean. A chip clock tree balanced that way reaches the
 block's clock pins earlier than its own registers by the block's insertion
 delay.
 
+The streams take two pixels a cycle within a line and need no horizontal
+blanking, but between frames the block needs up to 36,524 cycles (348 us) at
+1920 x 1280 from the last beat of a frame to the first beat of the next, plus
+``4*D + 6`` cycles for each union request still queued (the specification,
+Frame and line timing). At 60 frames a second the camera's lines must
+therefore take at most 1,338 cycles (12.74 us) each, leaving 37,360 cycles of
+vertical blanking, and the chip's sensor timing is to be checked against it.
+Until the block is ready, the camera's beats wait at its source with
+``s_pix_tready`` low.
+
 Supply
 ------
 
@@ -432,7 +442,9 @@ Known functional limits
 
 Two cases were accepted in the design review (rows R13 and R14 of
 ``doc/design_review.rst``), and the labeling and overflow rules of
-``doc/plan.rst`` give their behaviour.
+``doc/plan.rst`` give their behaviour. The third follows from the input
+ports' rule in the first cycle after ``INIT`` (``doc/interface.rst``, Input
+buffers), where both ports take a beat whatever is offered.
 
 .. list-table::
    :header-rows: 1
@@ -453,6 +465,13 @@ Two cases were accepted in the design review (rows R13 and R14 of
        pixels split their votes and another label can win. The block then
        stays out of the ghost mask of the next frame although its region is a
        ghost region.
+     - none
+   * - One source offers its start beat in the first cycle after ``INIT``
+       and the other source none, and a second core reset comes before the
+       other start beat is taken.
+     - The start beat taken alone is lost in the second reset. The two
+       streams then join frames one apart until both sources restart at a
+       frame boundary.
      - none
 
 A frame also overflows when it needs more than its 1,024 labels, with the

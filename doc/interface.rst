@@ -539,9 +539,9 @@ multiple of 16 from 16 to 1280. Other values give undefined results.
 
 A read returns the state of the cycle in which the core performs it. The
 sticky bits are cleared by writing 1 to them. Setting wins over clearing in
-the same cycle. An overflow of pair ``q`` sets its bit at the edge two cycles
-after the cycle of the labeler step of pair ``q``, and a framing error two
-cycles after the cycle of the input step. ``frames`` counts up, and
+the same cycle. For the labeler step of pair ``q`` in cycle ``c``, an
+overflow of that pair reads 1 from cycle ``c+2``, and so does a framing error
+for an input step in cycle ``c``. ``frames`` counts up, and
 ``LABELS`` is loaded, at the edge that ends the last ``RESOLVE`` cycle.
 
 Where requests meet

@@ -40,8 +40,9 @@ Noise model
 Each channel has ``S = NOISE_SEGMENTS`` segments with a start value, a low and
 a high base, and a low and a high slope. For a pixel the model is indexed by
 ``v = ref(x, y)``, the value of the filtered previous frame, which is less
-noisy than the current one. The segment ``s`` is the highest one whose start
-is at most ``v``; if no start is at most ``v``, ``s = 0`` and the offset is 0.
+noisy than the current one. The segment ``s`` is the highest-numbered
+segment whose start is at most ``v`` (the starts need not be in order); if no
+start is at most ``v``, ``s = 0`` and the offset is 0.
 Otherwise the offset is ``v - start[s]``. Then
 
 ``low = min(65535, low_base[s] + floor(low_slope[s] * offset / 16))``
@@ -115,7 +116,8 @@ Each block's label is chosen by a majority vote over the block's labeled
 pixels, taken in raster order (Boyer-Moore: a candidate and a counter; a
 pixel with the candidate's label adds one, another subtracts one, and at zero
 the next pixel becomes the candidate). A block with a labeled pixel stores the
-final candidate in the label map, and a block without one stores no label. So
+final candidate in the label map. A block without one stores an empty entry,
+which matches no label and gives mask bit 0, and keeps no older label. So
 a few noise pixels at a block's edge cannot replace the label of a region that
 fills most of it.
 
@@ -126,8 +128,10 @@ A pair overflows when it needs more new labels than remain, or when it makes
 a union request while the queue holds 16 entries. From that pair on, to the
 end of the frame, labeling stops: no pair is labeled, counted, voted or
 queued, and every pixel counts as moving. The pair that overflows is treated
-the same. ``STATUS`` shows which overflow happened. The resolve pass still runs
-on the labels made before the overflow.
+the same. ``STATUS`` shows which overflow happened, and a pair that needs a
+new label when none remain and makes a union request into a full queue sets
+both bits 1 and 2. The resolve pass still runs on the labels made before the
+overflow.
 
 Resolve
 ~~~~~~~
@@ -154,14 +158,15 @@ queue, the resolve pass runs in four phases, each with a fixed length:
    * - mask
      - for each block ``b`` from 0 to ``B-1``: read its label from the label
        map and set bit ``b`` of the ghost mask when the label is marked;
-       words of the mask from ``ceil(B/32)`` on are left alone
+       bits from ``B`` up in the last word written are 0, and words of the
+       mask from ``ceil(B/32)`` on are left alone
      - ``2*B + 8``
    * - clear
      - reset the merge table and statistics entries of all labels used
      - ``L + 8``
 
 ``L`` is the number of labels allocated and ``B = (W/16)*(H/16)``. The total,
-``T = 15*L + 2*B + 32``, is at most 35,552 cycles (339 us) at 1920 x 1280.
+``T = 15*L + 2*B + 32``, is at most 34,592 cycles (329 us) at 1920 x 1280.
 Block ``b`` is block ``(x/16, y/16)`` with ``b = (y/16)*(W/16) + x/16``,
 stored five to a label-map word (entry ``b mod 5`` of word ``b/5``) and 32 to
 a ghost-mask word (bit ``b mod 32`` of word ``b/32``).
@@ -205,12 +210,17 @@ Frame and line timing
 Within a line the block takes a pair every cycle, and it never stalls between
 lines, so it needs no horizontal blanking. Between frames it needs the flush,
 the engine's drain and the resolve pass. At 1920 x 1280 the flush takes
-1,928 steps and the resolve pass at most 35,552 cycles. The drain is at most
-16 queued requests; with the merge table's tree depth ``D`` a request takes at
-most ``4*D + 6`` cycles. The camera's vertical blanking must cover these,
-about 38,000 cycles or 360 us, against 4.9 ms of blanking at 60 frames a
-second when lines take 1,353 cycles. If a frame starts early, its beats wait
-at the source with ``tready`` low, and nothing is lost.
+1,928 steps and the resolve pass at most 34,592 cycles. The drain is at most
+16 queued requests, and with the merge table's tree depth ``D`` a request
+takes at most ``4*D + 6`` cycles. From the last beat of a frame to the first
+beat of the next the block needs ``2*P + 12 + T`` cycles, plus ``4*D + 6``
+for each request still queued after the last step. At 1920 x 1280 that is
+21,164 cycles with no label to 36,524 cycles with 1,024 labels (201 to
+348 us). At 60 frames a second the camera's vertical blanking must cover
+this, so with 1,280 lines of equal length a line may take at most 1,338
+cycles (12.74 us), which leaves 37,360 cycles of blanking. If a frame starts
+early, its beats wait at the source with ``tready`` low, and nothing is
+lost.
 
 The active copies of the registers change only at a frame start after a
 commit, so a frame never runs on a half-written table. After a commit,

@@ -1,9 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index e70bf17..c1fc831 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -520,6 +520,32 @@ after the cycle of the labeler step of pair ``q``, and a framing error two
- cycles after the cycle of the input step. ``frames`` counts up, and
+@@ -544,6 +544,32 @@
+ for an input step in cycle ``c``. ``frames`` counts up, and
  ``LABELS`` is loaded, at the edge that ends the last ``RESOLVE`` cycle.
  
 +Revision B
@@ -36,10 +35,9 @@ index e70bf17..c1fc831 100644
  -------------------
  
 diff --git a/doc/plan.rst b/doc/plan.rst
-index bb72323..becc870 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -70,9 +70,12 @@ Labeling
+@@ -71,9 +71,12 @@
  
  Connected regions of pixels above the low threshold are labeled in one pass,
  with four-connectivity, in raster order of output pixels. A region's
@@ -55,7 +53,7 @@ index bb72323..becc870 100644
  belongs to a ghost region are set in the ghost mask, which the filter uses in
  the next frame. So the mask acts one frame late.
  
-@@ -105,8 +108,8 @@ itself never waits for the engine, so the streams are never stalled within a
+@@ -106,8 +109,8 @@
  line or between lines, whatever the mask.
  
  Statistics are updated for every foreground pixel of the pair: the count of
@@ -66,7 +64,7 @@ index bb72323..becc870 100644
  so one read-modify-write a step serves. No memory read is issued to an
  address with a write still in flight; the newest value in flight is forwarded
  instead.
-@@ -351,6 +354,11 @@ from ``loop_high``, and the labeler registers it as ``pair_masked`` for the
+@@ -373,6 +376,11 @@
  filter. The ECO therefore adds ``loop_masked`` to the seed term of every
  kept pixel, which takes a few gates and no alignment flops.
  

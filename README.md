@@ -42,7 +42,22 @@ killer when the two `--release` runs were started beside it, and was run
 again by the same recipe on the unchanged databases (see the record). Every
 figure of the run equals that of `clock11_c8` (commit `6395dfd`), the full
 run that made plan 1.1 the default, whose record is `runs/clock11_c8.rst`.
-The commits after `e6c5bc1` add `make clock-corners` and documents only.
+
+After `e6c5bc1` the flow changed for the derivative: `make clock-corners`
+(`397cdd7`); the Makefile, floorplan, pin, macro, spare, placement and
+tree scripts split by design (`a11eebb`, `f5cd182`, `2f091a5`, `91c6715`,
+`689a8a4`); the repair and slew rounds (`c6be5ab`, `53eb591`, `2531165`,
+`f4ba5bd`, `27c6585`); the clock trunk (`7d76616`); and
+`rtl/tnr_sram_1p.sv`, which gained a branch that release 1.1 does not
+elaborate (`1cb5474`). Release 1.1 was built again after these changes: its
+synthesized netlist equals `release_11`'s apart from `src` attributes, and
+its placed, tree and routed databases were equal byte for byte
+(`runs/sp_first.rst`, `runs/sp_second.rst`, `runs/release_12b.rst`,
+`runs/release_12i.rst`). Commit `1b850fc` changes the RTL of the input
+ports (the start beats of a frame are taken on both ports in one cycle,
+`doc/interface.rst`, Input buffers), so the layout of `release_11` is not
+that of the current RTL, and the current RTL's layout is not yet signed
+off.
 
 Release 1.0 is commit `05c39b8`, signed off in `release_10`
 (`runs/release_10.rst`), and rebuilds from that commit.
