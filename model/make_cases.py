@@ -988,10 +988,42 @@ def case_core_reset():
                 and not core.wb and not core.dm)
     resets.add_pulse("core", 40, wide_rows_out, "two output rows of a frame on the reset tables")
 
+    # s_pix offers its start beat alone in WAIT_SOF when the core is reset;
+    # eight WAIT_SOF cycles give a port that takes beats on its own the time
+    # to fill its three-beat buffer before the reset
+    master.add_wait(lambda sim: len(sim.core.frames_aborted) == 4 and core_pin_high(sim))
+    program_after_reset(bench)
+    joined_frames = natural_frames(bench.rng, 3, first=8)
+    streams_wait(bench, commit_pending)
+    for n, frame in enumerate(joined_frames):
+        pix, ref = frame_beats(*frame)
+        if n == 1:
+            bench.ref.add_wait(core_pin_low)
+            bench.ref.add_wait(commit_pending)
+        bench.pix.add_beats(pix)
+        bench.ref.add_beats(ref)
+
+    def start_offered(sim):
+        core = sim.core
+        return (core.state == tm.WAIT_SOF and len(core.frames_done) == 2
+                and sim.core_cycle >= core.frames_done[1].end + 8)
+    resets.add_pulse("core", SHORTEST_RESET, start_offered,
+                     "WAIT_SOF after a frame, s_pix offering the start of the next, s_ref idle")
+    master.add_wait(core_pin_low)
+    master.add_wait(core_pin_high)
+    program_after_reset(bench)
+    bench.limit = CORE_RESET_LIMIT
+
+    def joined(frame):
+        camera = next((n for n, f in enumerate(joined_frames) if f[0] == frame.cur), "none")
+        reference = next((n for n, f in enumerate(joined_frames) if f[1] == frame.ref and f[2] == frame.history),
+                         "none")
+        return camera, reference
+
     def checks():
         core = bench.sim.core
-        require(bench, len(core.frames_aborted) == 4 and len(core.frames_done) == 1,
-                "four frames cut by core resets, the third completes")
+        require(bench, len(core.frames_aborted) == 4 and len(core.frames_done) == 4,
+                "four frames cut by core resets, the third completes, and three frames around the last reset")
         errors = [p for p in master.packets if p.response and p.response[1] >> 28 == tm.KIND_ERROR]
         require(bench, len(errors) == 4 and all(p.response[2] == 1 for p in errors),
                 "four accesses answered with code 1: %s" % ", ".join(p.note for p in errors))
@@ -1008,6 +1040,25 @@ def case_core_reset():
         changed = blend_changes(wide, loaded.config.weights)
         require(bench, changed > 0, "the new blend table would change %d of %d pixels of those rows"
                 % (changed, 4 * reset_pairs))
+
+        # the reset in WAIT_SOF
+        sim = bench.sim
+        cycle, which, length, core_state, _, _ = bench.resets.log[5]
+        start = core.frames_done[1].end
+        waiting = list(zip(sim.core_in[start:cycle], sim.core_out[start:cycle]))
+        offered = sum(word >> 63 & word >> 61 & 1 for word, _ in waiting)
+        taken = sum(word >> 63 & ready >> 63 & 1 for word, ready in waiting)
+        ref_idle = not any(word >> 36 & 1 for word, _ in waiting)
+        offering = all(word >> 63 & 1 for word in sim.core_in[cycle:cycle + length])
+        require(bench, which == "core" and core_state == "WAIT_SOF" and length >= SHORTEST_RESET
+                and offered and ref_idle and offering,
+                "core reset of %d cycles (%.1f ns) in WAIT_SOF; s_pix offers the start beat of the next frame "
+                "in %d WAIT_SOF cycles before it (%d beats taken) and keeps offering through it, s_ref offers nothing"
+                % (length, length * tm.CORE_PERIOD / 1000, offered, taken))
+        joins = [joined(frame) for frame in core.frames_done[1:]]
+        require(bench, joins == [(n, n) for n in range(len(joined_frames))],
+                "the frames before and after that reset join camera frames %s with reference frames %s" % (
+                    ", ".join(str(c) for c, _ in joins), ", ".join(str(r) for _, r in joins)))
     bench.checks = checks
     return bench
 
@@ -1023,69 +1074,6 @@ def blend_changes(frame, weights):
             ref = frame.ref[y][2 * k + lane]
             changed += ref + ((cur - ref) * weights[counts[lane]] + 128) // 256 != values[lane]
     return changed
-
-
-def case_wait_sof_reset():
-    bench = Bench("wait_sof_reset", 13)
-    master = bench.master
-    program(bench, natural_noise_writes(), min_region=48)
-    frames = natural_frames(bench.rng, 4, first=8)
-
-    # s_ref sends nothing of frame 1 until the core is programmed after the reset
-    streams_wait(bench, commit_pending)
-    for n, frame in enumerate(frames):
-        pix, ref = frame_beats(*frame)
-        if n == 1:
-            bench.ref.add_wait(core_pin_low)
-            bench.ref.add_wait(commit_pending)
-        bench.pix.add_beats(pix)
-        bench.ref.add_beats(ref)
-
-    # eight WAIT_SOF cycles give a port that takes beats on its own the time
-    # to fill its three-beat buffer before the reset
-    def start_offered(sim):
-        core = sim.core
-        return (core.state == tm.WAIT_SOF and len(core.frames_done) == 1
-                and sim.core_cycle >= core.frames_done[0].end + 8)
-    bench.resets.add_pulse("core", SHORTEST_RESET, start_offered,
-                           "WAIT_SOF after frame 0, s_pix offering the start of frame 1, s_ref idle")
-    master.add_wait(core_pin_low)
-    master.add_wait(core_pin_high)
-    program_after_reset(bench)
-
-    def joined(frame):
-        camera = next((n for n, f in enumerate(frames) if f[0] == frame.cur), "none")
-        reference = next((n for n, f in enumerate(frames) if f[1] == frame.ref and f[2] == frame.history), "none")
-        return camera, reference
-
-    def checks():
-        sim = bench.sim
-        core = sim.core
-
-        # the reset
-        cycle, which, length, core_state, _, _ = bench.resets.log[1]
-        start = core.frames_done[0].end
-        waiting = list(zip(sim.core_in[start:cycle], sim.core_out[start:cycle]))
-        offered = sum(word >> 63 & word >> 61 & 1 for word, _ in waiting)
-        taken = sum(word >> 63 & ready >> 63 & 1 for word, ready in waiting)
-        ref_idle = not any(word >> 36 & 1 for word, _ in waiting)
-        offering = all(word >> 63 & 1 for word in sim.core_in[cycle:cycle + length])
-        require(bench, which == "core" and core_state == "WAIT_SOF" and length >= SHORTEST_RESET
-                and offered and ref_idle and offering,
-                "core reset of %d cycles (%.1f ns) in WAIT_SOF after frame 0; s_pix offers the start beat of "
-                "frame 1 in %d WAIT_SOF cycles before it (%d beats taken) and keeps offering through it, "
-                "s_ref offers nothing"
-                % (length, length * tm.CORE_PERIOD / 1000, offered, taken))
-
-        # joined frames
-        joins = [joined(frame) for frame in core.frames_done]
-        require(bench, joins[:1] == [(0, 0)], "frame 0 joins camera frame 0 with reference frame 0")
-        after = joins[1:]
-        require(bench, not core.frames_aborted and after == [(n, n) for n in range(1, len(frames))],
-                "the %d frames after the reset join camera frames %s with reference frames %s" % (
-                    len(after), ", ".join(str(c) for c, _ in after), ", ".join(str(r) for _, r in after)))
-    bench.checks = checks
-    return bench
 
 
 RING_RESET_STATES = ("RX_HEAD", "RX_DATA", "DECIDE", "WAIT_ACK_LOW", "REQ before access", "REQ after access",
@@ -1273,6 +1261,7 @@ def case_framing():
 
 SWEEP_SEED = 12
 SWEEP_LIMIT = 120000
+CORE_RESET_LIMIT = 60000
 SHORTEST_RESET = math.ceil(320000 / tm.CORE_PERIOD)
 
 # every step sends its header within 1.8 ns after a core rising edge, where all
@@ -1552,7 +1541,6 @@ CASES = {
     "early_frame": case_early_frame,
     "commit_sof": case_commit_sof,
     "core_reset": case_core_reset,
-    "wait_sof_reset": case_wait_sof_reset,
     "ring_reset": case_ring_reset,
     "both_reset": case_both_reset,
     "framing": case_framing,
