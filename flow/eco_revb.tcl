@@ -105,6 +105,30 @@ foreach {first second} {A1 A2 B1 B2} {
   lappend keep [[$term_gate findITerm $partner] getNet]
 }
 
+# A new cell needs a site that fill holds. The fill goes, the cell is legalized
+# with every other cell locked, and the rows are filled again; fill carries
+# its row and site in its name, so only the fill beside the cell changes.
+proc new_cells {known} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc legalize {cells} {
+  set free [dict create]
+  foreach inst $cells { dict set free [$inst getName] 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
 # spare group
 # Both gates come from one group, the one with the shortest new wires.
 proc free_spare {group master} {
@@ -128,6 +152,28 @@ for {set group 0} {[$block findInst spare_tie_$group] ne "NULL"} {incr group} {
 }
 if {$best eq ""} { error "no spare group has a free o21ai and and2" }
 lassign $best cost group or_gate and_gate
+
+# Every group lies in band 2. Where the seed register was placed in another
+# band, the group's wires would add nanoseconds to the label loop's path, so
+# both gates are moved beside the hold mux. Groups 458 um and 576 um of new
+# wire away met setup at issue_seed, and one 4,409 um away missed it by
+# 3.8 ns.
+set spare_reach_um 1000.0
+set moved {}
+if {[microns $cost] > $spare_reach_um} {
+  remove_fillers
+  lassign [$hold_mux getLocation] x y
+  foreach inst [list $or_gate $and_gate] {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    lappend moved [$inst getName]
+  }
+  legalize [list $or_gate $and_gate]
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  puts [format "spare group %d is %.1f um of new wire away, its gates moved beside %s" \
+    $group [microns $cost] [$hold_mux getName]]
+}
 
 # loop_masked tap
 # The bit comes from the resolve unit across the die, so the buffered copy
@@ -197,30 +243,8 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 # antennas of the rerouted nets
-# A diode needs a site that fill holds. The fill goes, the diode is legalized
-# with every other cell locked, and the rows are filled again; fill carries
-# its row and site in its name, so only the fill beside the diode changes.
-proc new_cells {known} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $known [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-proc legalize {cells} {
-  set free [dict create]
-  foreach inst $cells { dict set free [$inst getName] 1 }
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
+# A diode needs a site that fill holds, so it is placed as the spare gates
+# above are.
 for {set round 1} {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_$round.txt] > 0} {incr round} {
   if {$round > 3} { error "antenna violations left after three repair rounds" }
   set present [dict create]
@@ -236,8 +260,8 @@ check_placement -verbose
 puts "[llength [new_cells $before]] cells added besides fill"
 
 # clock tree, macros and placement
-# A metal change moves no cell and reroutes no clock net; fill alone may go
-# where a diode went in.
+# The change moves no cell but the spare gates above and reroutes no clock
+# net; fill alone may go where a diode or a moved gate went in.
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -246,7 +270,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { error "clock net [$net getName] was rerouted" }
 }
 dict for {name cell} $before {
-  if {[string match sg13g2_fill_* [lindex $cell 0]]} continue
+  if {[string match sg13g2_fill_* [lindex $cell 0]] || $name in $moved} continue
   set inst [$block findInst $name]
   if {$inst eq "NULL" || $cell ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
     error "cell $name of the base was moved, resized or removed"

@@ -14,22 +14,24 @@ synth = "build/eco/orfs/results/ihp-sg13g2/tnr/base/1_2_yosys.v"
 odb = "build/flow_revb/$final.odb"
 gds = "build/flow_revb/$final.gds"
 
-# The base layers are not kept: the seed term's wires are new metal. No
-# antenna diode was needed on the final base (release_full, 09a329c).
+# The base layers are not kept: the seed term's wires are new metal, and
+# the two spare gates move beside the hold mux where their group lies far
+# from it (flow/eco_revb.tcl).
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement", "netlist"]
 except = ["spare_0_o21ai_1", "spare_0_and2_1", "u_labeler._6963_"]
-reason = "revision B's seed term: the two spare gates leave their tie cell for both keep terms, loop_masked and the old a22oi term, and the issue_seed hold mux takes their output on A2"
+reason = "revision B's seed term: the two spare gates leave their tie cell for both keep terms, loop_masked and the old a22oi term, and the issue_seed hold mux takes their output on A2; the gates are moved beside the hold mux when their group lies over 1,000 um of new wire from it"
 
-# change budget of the metal ECO
+# change budget of the ECO: the specification's 250 cells added or moved;
+# only the two spare gates may move
 [[goal]]
 figure = "cells_added"
 max = 250
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 2
 
 [[goal]]
 figure = "eco_cells"
