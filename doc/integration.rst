@@ -9,17 +9,16 @@ resets on the west edge. The east edge carries no signal pin. Supply enters on
 TopMetal2 straps that run the full width of the die.
 
 Ports, registers and cycle timing are specified in ``doc/interface.rst`` and
-the function in ``doc/plan.rst``. Figures from a layout come from run
-``clock11_c8`` of commit ``6395dfd`` (``runs/clock11_c8.rst``), release 1.1,
-whose sign-off verdict is SIGNOFF PASS for both revisions, unless a table
-says otherwise. The release run ``release_11`` (``runs/release_11.rst``)
-built both revisions again from an empty build folder at commit
-``e6c5bc1`` and gave the same figures, with SIGNOFF PASS for both
-revisions in the plain and the ``--release`` runs. Release 1.1 changes only the clock tree and what follows it
-in the flow; the netlist, outline, pins and macro placement are release
-1.0's. Release 1.0 is ``release_10`` of commit ``1a0b79b``
-(``runs/release_10.rst``), with the layouts of ``release_full``
-(``runs/release_full.rst``).
+the function in ``doc/plan.rst``. Figures from a layout come from the
+release run ``release_111`` (``runs/release_111.rst``), release 1.1.1, which
+built both revisions from an empty build folder at commit ``30462ad``,
+revision B again at ``e6fe5a1``, unless a table says otherwise. Release
+1.1.1 differs from release 1.1 (``release_11``, commit ``e6c5bc1``,
+``runs/release_11.rst``) only in the input ports' start-beat rule
+(``doc/interface.rst``, Input buffers); its outline, pins, macro placement,
+clock plan and flow are release 1.1's. Release 1.0 is ``release_10`` of
+commit ``1a0b79b`` (``runs/release_10.rst``), with the layouts of
+``release_full`` (``runs/release_full.rst``).
 Figures that rest on the kit's SRAM views (abstract LEF, Liberty models,
 black boxes in LVS) are estimates for the macros' insides and are marked so.
 
@@ -30,8 +29,8 @@ Pin order was derived from ``flow/pins.tcl`` and checked against the placed
 pins of ``trunk_full``'s routed database (``build/flow/6_final.odb``), read
 with OpenROAD and listed by position along each edge. Both give the same
 order. The pin script has not changed since, and the floorplan check
-(``scripts/check_floorplan.py``) held ``release_full``'s routed database of
-both revisions to the same sides and order. Positions are pin centres along the edge, from the die's lower left
+(``scripts/check_floorplan.py``) held the routed databases of ``release_full``
+and of ``release_111``'s base to the same sides and order. Positions are pin centres along the edge, from the die's lower left
 corner.
 
 Signal pins on the south and north edges are 0.24 x 0.96 um on Metal2 at a
@@ -156,15 +155,14 @@ synchronizers and is bounded to 9.52 ns inside the block, with no hold check.
 Timing uses derates of 5% early and late on cells and nets.
 
 The block's clock trees are built and balanced inside it. In
-``clock11_c8`` the mean ``clk_core`` arrival at the registers was 3.076
-ns after the pin at the slow corner, 1.939 ns at typical and 1.301
-ns at fast, and the mean ``clk_ring`` arrival 0.511, 0.320 and
-0.209 ns (release 1.0: 3.651, 2.306 and 1.567 ns for ``clk_core``).
-The SRAM clock pins ran 1.525 ns ahead of the register mean at slow, 0.912 ns
-at typical and 0.569 ns at fast (flow's extraction; ``make clock-corners`` on
-``release_11``'s base). The registers on port paths arrived within 0.395, 0.210 and 0.121 ns of the mean at
-slow, typical and fast (364 registers, bound 0.5 ns), and clock-pin slew
-reached 116.1 ps at typical (bound 150 ps). The Liberty views carry the
+``release_111`` the mean ``clk_core`` arrival at the registers is 3.151
+ns after the pin at the slow corner, 1.989 ns at typical and 1.337
+ns at fast, and the mean ``clk_ring`` arrival 0.519, 0.327 and
+0.214 ns. The SRAM clock pins run 1.504 ns ahead of the register mean at
+slow, 0.907 ns at typical and 0.572 ns at fast (flow's extraction, ``make
+clock-corners``). The registers on port paths arrive within 0.416, 0.253
+and 0.158 ns of the mean at slow, typical and fast (367 registers, bound
+0.5 ns), and clock-pin slew reaches 115.9 ps at typical (bound 150 ps). The Liberty views carry the
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 Resets
@@ -294,13 +292,13 @@ lies at the middle of a strap, 1.69 mm from either feed.
      - Static IR drop (estimate)
      - Limit
    * - ``VDD``
-     - 0.197% of the supply
+     - 0.203% of the supply
      - 3%
    * - ``VSS``
-     - 0.208% of the supply
+     - 0.206% of the supply
      - 3%
 
-The drop is that of ``clock11_c8``'s base at 45.36 mW (see Power). The chip's own
+The drop is that of ``release_111``'s base at 45.53 mW (see Power). The chip's own
 drop up to the strap ends adds to these figures.
 
 Keep-outs and halos
@@ -407,7 +405,7 @@ In shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns.
 bypassing their synchronizers. Both are 0 in functional use. In test they
 may change only while ``clk_core`` is stopped, or at least four ``clk_core``
 periods (38.08 ns) before its next active edge. The scan flush of
-``clock11_c8``'s routed base netlist shifted 2,629 bits through all nine
+``release_111``'s routed base netlist shifted 2,629 bits through all nine
 chains and compared every scan output.
 
 Power
@@ -420,9 +418,12 @@ Power
      - Value
      - Run
    * - Power on the workload (estimate)
-     - 45.36 mW (internal 35.83, switching 9.51, leakage
-       0.02; clock network 11.88, SRAMs 14.84)
-     - ``clock11_c8``, base
+     - 45.53 mW (internal 36.04, switching 9.48, leakage
+       0.02; clock network 12.17, SRAMs 14.84)
+     - ``release_111``, base
+   * - Power on the workload, release 1.1 (estimate)
+     - 45.36 mW (clock network 11.88)
+     - ``clock11_c8`` and ``release_11``, base
    * - Power on the workload, release 1.0 (estimate)
      - 52.94 mW (clock network 19.36)
      - ``release_full``, base
@@ -582,8 +583,7 @@ Revision B is the ECO of the labeler. It differs from the base design only in
 the labeler's seed rule, under which a pixel above the low threshold inside
 last frame's ghost mask also sets its region's seed flag. The ghost-mask bit
 already reaches the labeler at the step where the seed flag is formed, so the
-change needs a few gates from the 192 spare gates in band 2 and no alignment
-flops.
+change needs two of the 192 spare gates in band 2 and no alignment flops.
 Pins, clocks, resets, budgets, supply pins and the set of views are those of
 the base design. In ``release_full`` it was built in metal on the base's
 routed database: two spare gates of group 0 (``spare_0_o21ai_1``,
@@ -604,8 +604,18 @@ For release 1.1 revision B was built again by ``make eco-route`` on the new
 base in ``clock11_c8``. It rewired the same three cells, added, moved or
 resized none, and ``scripts/eco_count.py`` found the changed cells equal to
 the ``[frozen]`` except list. Its verdict there is SIGNOFF PASS, with setup
-+0.269 ns and hold +0.006 ns, and 45.36 mW mW on the
-workload.
++0.269 ns and hold +0.006 ns, and 45.36 mW on the workload.
+
+On release 1.1.1's base (``release_111``) the seed register and its hold
+mux lie in band 1, about 1.3 mm from every spare group, and spare group 0
+came to 4,409 um of new wire. ``flow/eco_revb.tcl`` then moves both spare
+gates beside the hold mux before it rewires them, so the two gates are
+moved and fill changes beside them. In ``release_111`` the gates moved to (1,481.3, 638.8) and
+(1,483.7, 638.8) um, 8 nets have new wires, and the verdict is SIGNOFF PASS
+with ``eco_cells`` 2 (two cells moved, none added or resized besides fill),
+setup +0.233 ns and hold +0.051 ns, 45.53 mW on the workload, and
+``issue_seed`` at +1.017 ns of setup at slow and +0.332 ns of hold at
+fast.
 
 Derivative SP
 -------------

@@ -350,14 +350,15 @@ The scan netlist fills 50.2% of this core and the placed design 51.5%. The
 floorplan stops if a later netlist fills more than 53% before the tree and
 repair.
 
-The netlist is frozen from commit ``09a329c`` on, the commit of the
-release run (``release_full`` in the run records). From then on the base
-RTL, the flow scripts and the constraints stay as they are, so that
-``make`` rebuilds the base's routed database exactly from the committed
-files, and both revisions are delivered: revision A, the base, and
-revision B, the seed-flag ECO, made as patches in ``eco/`` and as a metal
-ECO on the base's routed database, with its clock tree, macros and ports
-frozen.
+The outline, pins and macro placement are frozen from commit ``09a329c``
+on, the commit of the first release run (``release_full`` in the run
+records). The base netlist has changed since only by release 1.1.1's rule
+for the input ports' start beats, and ``make`` rebuilds the base's routed
+database from the committed files. Both revisions are delivered: revision
+A, the base, and revision B, the seed-flag ECO, made as patches in ``eco/``
+and as an ECO on the base's routed database with its clock tree, macros and
+ports frozen. The ECO rewires two spare gates, and moves them beside the
+seed register when their group lies over 1,000 um of new wire from it.
 
 Band 2 holds 192 spare gates for the label-loop ECO, in 24 groups of eight
 (NAND2, NOR2, inverter, AOI21, OAI21, MUX2, XOR2, AND2) spaced 40 um apart

@@ -494,3 +494,19 @@ macros.
        at a stream register (synchronizer no longer worst), 43.291 mW,
        tree 2,448 cells; the third repair round had left -0.317 ns, which
        the slew round now sizes away (``runs/release_12i.rst``)
+   * - ``release_111``
+     - ``30462ad``, revision B on ``e6fe5a1``
+     - release 1.1.1 (input ports take both start beats together): both
+       revisions from an empty ``build/`` in a clean checkout at ten
+       threads, with ``SIGNOFF_RECORD=1``, views, the sign-off command and
+       the own checks, then ``signoff run --release`` on both; revision B
+       built again once its spare gates moved beside the seed register
+     - +0.233 (sign-off, func, slow)
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0 (862 rules)
+     - both revisions SIGNOFF PASS (28 and 30 passed), ``--release`` PASS on both (30 and 31 passed);
+       45.532 mW, hold +0.051 ns, port skew 0.416 ns, IR 0.206%; revision B
+       first stopped at ``issue_seed`` -3.839 ns (spare group 1.3 mm away),
+       then +1.017 ns with its two gates moved (``runs/release_111.rst``)
