@@ -610,12 +610,12 @@ On release 1.1.1's base (``release_111``) the seed register and its hold
 mux lie in band 1, about 1.3 mm from every spare group, and spare group 0
 came to 4,409 um of new wire. ``flow/eco_revb.tcl`` then moves both spare
 gates beside the hold mux before it rewires them, so the two gates are
-moved and fill changes beside them. In ``release_111`` the gates moved to (1,481.3, 638.8) and
-(1,483.7, 638.8) um, 8 nets have new wires, and the verdict is SIGNOFF PASS
-with ``eco_cells`` 2 (two cells moved, none added or resized besides fill),
-setup +0.233 ns and hold +0.051 ns, 45.53 mW on the workload, and
-``issue_seed`` at +1.017 ns of setup at slow and +0.332 ns of hold at
-fast.
+moved and fill changes beside them. In ``release_111`` the gates moved to
+(1,481.3, 638.8) and (1,483.7, 638.8) um, 8 nets have new wires, and the
+verdict is SIGNOFF PASS with ``eco_cells`` 2 (two cells moved, none added
+or resized besides fill), setup +0.233 ns and hold +0.051 ns, 45.53 mW on
+the workload, and ``issue_seed`` at +1.017 ns of setup at slow and
++0.332 ns of hold at fast.
 
 Derivative SP
 -------------
