@@ -15,6 +15,24 @@ held to the committed except list before any sign-off started. The second
 made the GDS, both sets of views and revision B's patched netlist, and ran
 the sign-off command and the project's own checks.
 
+Workload trace
+--------------
+
+The workload case was regenerated from its script with the same stimulus,
+32,403 cycles, so ``workload_ns`` stays 308,476.56 ns. Against the trace
+before ``1b850fc`` (line numbers from 1):
+
+- ``core_in.hex``: line 1,601, the start beats of frame 0, is repeated,
+  since the ports take a start beat in the cycle after it is first offered,
+  and one idle line (31,266, after the sources' last beat) is gone.
+- ``core_out.hex``: both ``tready`` are 0 instead of 1 in lines 1,072 to
+  1,600 (``WAIT_SOF`` after ``INIT``, before the sources offer) and in the
+  last 137 lines (``WAIT_SOF`` after frame 5, nothing offered); every line
+  between is the previous trace's line one cycle later.
+
+The message of ``1b850fc`` gives these differences less exactly (it names
+line 1,600, the end of ``core_in.hex`` and cycles 1,071 to 1,598).
+
 Times
 -----
 
