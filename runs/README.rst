@@ -510,3 +510,16 @@ macros.
        45.532 mW, hold +0.051 ns, port skew 0.416 ns, IR 0.206%; revision B
        first stopped at ``issue_seed`` -3.839 ns (spare group 1.3 mm away),
        then +1.017 ns with its two gates moved (``runs/release_111.rst``)
+   * - ``sp_mend``
+     - ``c413664``
+     - derivative SP with the mended input ports: synthesis to the routed,
+       filled database at fourteen threads;
+       ``signoff --only parasitics,corners,slack,clocks,electrical``
+     - +0.437 (sign-off)
+     - 0
+     - +0.050 at fast
+     - 0
+     -
+     - ``clocks`` failed: port-register skew 0.520 ns at slow at
+       ``u_pix_buffer/second_data[25]`` (limit 0.5, 2 of 365 over);
+       register mean 2.856 ns (``runs/sp_mend.rst``)

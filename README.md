@@ -201,7 +201,12 @@ Open:
 - The mutants' five survivors on the derivative are those of release 1.1 at
   the same lines of unchanged units (`runs/mutants_second.rst` gives why no
   output can differ, from reading the RTL); no case was added for them.
-- A layout and sign-off of the derivative with the mended input ports.
+- A layout and sign-off of the derivative with the mended input ports. Its
+  first flow run with them (`sp_mend`, `runs/sp_mend.rst`, commit
+  `c413664`, fourteen threads, only the timing and clock checks) meets setup
+  (+0.437 ns) and hold (+0.050 ns) but fails port-register skew: 0.520 ns
+  at slow at `u_stream_in/u_pix_buffer/second_data[25]` (limit 0.5), 2 of
+  365 port registers over.
 
 Targets and results
 -------------------
