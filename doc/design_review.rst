@@ -105,8 +105,9 @@ SP). Bench runs are named by their case in ``tests/cases``.
      - In ``WAIT_SOF`` each stream drops beats up to its own ``tuser``, the
        two start beats are taken only in the same cycle, and a frame starts
        only when both heads carry ``tuser``.
-     - ``core_reset`` run with unequal buffer fill, and its last reset in
-       ``WAIT_SOF`` while ``s_pix`` offers its start beat alone
+     - ``core_reset`` run with unequal buffer fill, its reset in
+       ``WAIT_SOF`` while ``s_pix`` offers its start beat alone, and a
+       second reset five cycles after the ``INIT`` that follows
    * - R11
      - A reset of one domain cleared flops of the other asynchronously, which
        can leave a clock gate latch or staging bits half loaded.

@@ -443,9 +443,7 @@ Known functional limits
 
 Two cases were accepted in the design review (rows R13 and R14 of
 ``doc/design_review.rst``), and the labeling and overflow rules of
-``doc/plan.rst`` give their behaviour. The third follows from the input
-ports' rule in the first cycle after ``INIT`` (``doc/interface.rst``, Input
-buffers), where both ports take a beat whatever is offered.
+``doc/plan.rst`` give their behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -466,13 +464,6 @@ buffers), where both ports take a beat whatever is offered.
        pixels split their votes and another label can win. The block then
        stays out of the ghost mask of the next frame although its region is a
        ghost region.
-     - none
-   * - One source offers its start beat in the first cycle after ``INIT``
-       and the other source none, and a second core reset comes before the
-       other start beat is taken.
-     - The start beat taken alone is lost in the second reset. The two
-       streams then join frames one apart until both sources restart at a
-       frame boundary.
      - none
 
 A frame also overflows when it needs more than its 1,024 labels, with the

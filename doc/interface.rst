@@ -178,21 +178,19 @@ port offered a beat in cycle ``c-1`` without a transfer (``tvalid`` 1,
 ``tready`` 0), AXI4-Stream requires the source to hold that beat into cycle
 ``c``, and the port may take it in cycle ``c`` when
 
-* its ``tuser`` is 0 (the beat is then dropped, see Frame sequence, or kept
-  behind a start beat already in the buffer),
+* its ``tuser`` is 0 (the beat is then dropped, see Frame sequence),
 * or the other port also offered a beat with ``tuser = 1`` in cycle ``c-1``
   without a transfer, so that the two start beats are taken in the same
-  cycle ``c``,
-* or the head of the other port's buffer is a start beat in cycle ``c-1``.
+  cycle ``c``.
 
-Both ports may also take a beat in two cycles whatever was offered: in the
-cycle after both start beats were taken, which is the cycle that starts the
-frame, and in the first cycle after ``INIT``. So a start beat is taken
-without the other port's only in the first cycle after ``INIT``, when one
-port offers its start beat there and the other port none. At any other time
-a core reset loses both start beats or neither. A port drops at most one
-beat every two cycles, and a start beat first offered in ``WAIT_SOF`` is
-taken in the next cycle at the earliest.
+The first cycle after ``INIT`` follows the same rule, with ``c-1`` the last
+cycle of ``INIT``, in which ``tready`` is 0. Both ports may also take a beat
+in the cycle after both start beats were taken, which is the cycle that
+starts the frame, whatever was offered. So the two start beats of a frame
+are only ever taken in the same cycle, and a core reset loses both of them
+or neither. A port drops at most one beat every two cycles, and a start
+beat first offered in ``WAIT_SOF`` is taken in the next cycle at the
+earliest.
 
 So a port takes exactly the ``P*H`` beats of a frame, counting the beats
 waiting in its buffer when the frame starts, and no beat of the next frame
@@ -585,10 +583,10 @@ Where requests meet
        The start beats are then taken on both ports in one cycle.
    * - A start beat on one port in ``WAIT_SOF`` while the other port offers
        none, or a beat with ``tuser = 0``
-     - Not taken, except in the first cycle after ``INIT``: the port's
-       ``tready`` stays low until the other port also offers its start beat.
-       A core reset in the meantime loses no start beat, so the first frame
-       after it joins the same frame on both streams.
+     - Not taken: the port's ``tready`` stays low until the other port also
+       offers its start beat. A core reset in the meantime loses no start
+       beat, so the first frame after it joins the same frame on both
+       streams.
 
 Derivative SP
 -------------

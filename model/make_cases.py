@@ -921,6 +921,10 @@ def program_after_reset(bench):
     bench.master.add(frame_size_write(), write(0x002, 48, "MIN_REGION 48"), write(0x003, 1, "COMMIT"))
 
 
+def pix_offer(word):
+    return word >> 37 & (1 << 27) - 1
+
+
 def case_core_reset():
     bench = Bench("core_reset", 8)
     master = bench.master
@@ -998,8 +1002,8 @@ def case_core_reset():
     for n, frame in enumerate(joined_frames):
         pix, ref = frame_beats(*frame)
         if n == 1:
-            bench.ref.add_wait(core_pin_low)
-            bench.ref.add_wait(commit_pending)
+            for predicate in (core_pin_low, core_pin_high, core_pin_low, commit_pending):
+                bench.ref.add_wait(predicate)
         bench.pix.add_beats(pix)
         bench.ref.add_beats(ref)
 
@@ -1009,8 +1013,23 @@ def case_core_reset():
                 and sim.core_cycle >= core.frames_done[1].end + 8)
     resets.add_pulse("core", SHORTEST_RESET, start_offered,
                      "WAIT_SOF after a frame, s_pix offering the start of the next, s_ref idle")
-    master.add_wait(core_pin_low)
-    master.add_wait(core_pin_high)
+
+    # the second reset comes five cycles after INIT, with s_pix still on its
+    # start beat; a port opened after INIT whatever is offered takes the start
+    # beat and beats 1 and 2 in those five cycles, one beat every two cycles
+    second_delay = 5
+    init_end = []
+
+    def init_ended(sim):
+        if sim.core.state == tm.WAIT_SOF:
+            init_end.append(sim.core_cycle)
+        return bool(init_end)
+    resets.add_wait(init_ended)
+    resets.add_pulse("core", SHORTEST_RESET, lambda sim: sim.core_cycle == init_end[0] + second_delay,
+                     "WAIT_SOF %d cycles after INIT, s_pix still offering its start beat, s_ref idle" % second_delay)
+    for _ in range(2):
+        master.add_wait(core_pin_low)
+        master.add_wait(core_pin_high)
     program_after_reset(bench)
     bench.limit = CORE_RESET_LIMIT
 
@@ -1023,7 +1042,7 @@ def case_core_reset():
     def checks():
         core = bench.sim.core
         require(bench, len(core.frames_aborted) == 4 and len(core.frames_done) == 4,
-                "four frames cut by core resets, the third completes, and three frames around the last reset")
+                "four frames cut by core resets, the third completes, and three frames around the WAIT_SOF resets")
         errors = [p for p in master.packets if p.response and p.response[1] >> 28 == tm.KIND_ERROR]
         require(bench, len(errors) == 4 and all(p.response[2] == 1 for p in errors),
                 "four accesses answered with code 1: %s" % ", ".join(p.note for p in errors))
@@ -1041,7 +1060,7 @@ def case_core_reset():
         require(bench, changed > 0, "the new blend table would change %d of %d pixels of those rows"
                 % (changed, 4 * reset_pairs))
 
-        # the reset in WAIT_SOF
+        # the resets in WAIT_SOF
         sim = bench.sim
         cycle, which, length, core_state, _, _ = bench.resets.log[5]
         start = core.frames_done[1].end
@@ -1055,10 +1074,37 @@ def case_core_reset():
                 "core reset of %d cycles (%.1f ns) in WAIT_SOF; s_pix offers the start beat of the next frame "
                 "in %d WAIT_SOF cycles before it (%d beats taken) and keeps offering through it, s_ref offers nothing"
                 % (length, length * tm.CORE_PERIOD / 1000, offered, taken))
+
+        second, second_which, second_length, second_state, _, _ = bench.resets.log[6]
+        after_init = second - init_end[0]
+        second_end = second + second_length
+        programmed = [a for a in core.access_log if cycle <= a[0] < second_end]
+        require(bench, second_which == "core" and second_state == "WAIT_SOF" and second_length >= SHORTEST_RESET
+                and 1 <= after_init <= 6 and not programmed,
+                "second core reset of %d cycles from cycle %d, %d cycles after the INIT of the first ends in "
+                "cycle %d; no register access between the two resets"
+                % (second_length, second, after_init, init_end[0]))
+
+        start_beat = pix_offer(sim.core_in[cycle])
+        first_offer = next(n for n in range(start, cycle) if pix_offer(sim.core_in[n]) == start_beat)
+        after_init_ready = list(zip(sim.core_in[init_end[0]:second], sim.core_out[init_end[0]:second]))
+        taken_after_init = sum(word >> 63 & ready >> 63 & 1 for word, ready in after_init_ready)
+        require(bench, start_beat >> 26 & start_beat >> 24 & 1
+                and all(pix_offer(word) == start_beat for word in sim.core_in[first_offer:second_end]),
+                "s_pix offers the start beat of the next frame without a break from cycle %d, before the first "
+                "reset, to cycle %d, the end of the second (%d beats taken between INIT and the second reset)"
+                % (first_offer, second_end - 1, taken_after_init))
+
+        ref_offer = next(n for n in range(start, len(sim.core_in)) if sim.core_in[n] >> 36 & 1)
+        commit = next(a[0] for a in core.access_log if a[0] >= second_end and a[1:3] == ("write", 0x003))
+        require(bench, ref_offer > commit >= second_end,
+                "s_ref offers nothing from cycle %d until after the second reset; its start beat of reference "
+                "frame 1 comes in cycle %d, after the commit in cycle %d" % (start, ref_offer, commit))
+
         joins = [joined(frame) for frame in core.frames_done[1:]]
         require(bench, joins == [(n, n) for n in range(len(joined_frames))],
-                "the frames before and after that reset join camera frames %s with reference frames %s" % (
-                    ", ".join(str(c) for c, _ in joins), ", ".join(str(r) for _, r in joins)))
+                "the frames before and after the two resets join camera frames %s with reference "
+                "frames %s" % (", ".join(str(c) for c, _ in joins), ", ".join(str(r) for _, r in joins)))
     bench.checks = checks
     return bench
 

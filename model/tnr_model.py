@@ -455,8 +455,6 @@ class Core:
 
         pix_ready = self.input_ready(self.pix, self.pix_take)
         ref_ready = self.input_ready(self.ref, self.ref_take)
-        pix_start_head = bool(self.pix) and self.pix[0][2]
-        ref_start_head = bool(self.ref) and self.ref[0][2]
         wb_pop = bool(self.wb) and inputs["m_wb_tready"]
         dm_pop = bool(self.dm) and inputs["m_dm_tready"]
         queue_length = len(self.queue)
@@ -579,20 +577,16 @@ class Core:
             self.ref.append((inputs["s_ref_tdata"], inputs["s_ref_tlast"], inputs["s_ref_tuser"]))
 
         # beats offered and not taken stay offered in the next cycle, so in
-        # WAIT_SOF a port opens only for a beat already seen: one without
-        # tuser is dropped, and start beats are taken on both ports at once;
-        # after INIT both open once, and a start beat taken alone then lets
-        # the other port's start beat in
+        # WAIT_SOF, the first cycle after INIT included, a port opens only for
+        # a beat already seen: one without tuser is dropped, and start beats
+        # are taken on both ports at once
         pix_held = inputs["s_pix_tvalid"] and not pix_ready
         ref_held = inputs["s_ref_tvalid"] and not ref_ready
         start_held = pix_held and ref_held and inputs["s_pix_tuser"] and inputs["s_ref_tuser"]
         start_taken = (inputs["s_pix_tvalid"] and pix_ready and inputs["s_pix_tuser"]
                        and inputs["s_ref_tvalid"] and ref_ready and inputs["s_ref_tuser"])
-        after_init = self.state == INIT
-        self.pix_take = after_init or start_taken or (
-            pix_held and (not inputs["s_pix_tuser"] or start_held or ref_start_head))
-        self.ref_take = after_init or start_taken or (
-            ref_held and (not inputs["s_ref_tuser"] or start_held or pix_start_head))
+        self.pix_take = start_taken or (pix_held and (not inputs["s_pix_tuser"] or start_held))
+        self.ref_take = start_taken or (ref_held and (not inputs["s_ref_tuser"] or start_held))
         if wb_pop:
             self.wb_last = self.wb.popleft()
         if dm_pop:

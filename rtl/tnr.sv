@@ -165,7 +165,6 @@ module tnr #(
     .s_ref_tready(s_ref_tready),
     .s_ref_tlast(s_ref_tlast),
     .s_ref_tuser(s_ref_tuser),
-    .init_active(init_active),
     .accept_wait(accept_wait),
     .accept_frame(accept_frame),
     .frame_start(frame_start),

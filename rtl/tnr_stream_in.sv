@@ -13,7 +13,6 @@ module tnr_stream_in (
   input  logic        s_ref_tlast,
   input  logic        s_ref_tuser,
 
-  input  logic        init_active,
   input  logic        accept_wait,
   input  logic        accept_frame,
   input  logic        frame_start,
@@ -50,19 +49,18 @@ module tnr_stream_in (
   assign pix_pop = input_step || (wait_sof && pix_present && !pix_head_user);
   assign ref_pop = input_step || (wait_sof && ref_present && !ref_head_user);
 
-  // A source must hold a beat that was not taken, so in WAIT_SOF a port opens
-  // only for a beat already seen. One without tuser is dropped, and the start
-  // beats are taken on both ports in one cycle, so that a core reset loses
-  // both of them or neither. Both ports stay open in the cycle that starts
-  // the frame, so that the first line is taken at two pixels a cycle.
-  // Both also open in the first cycle after INIT, whatever is offered, and a
-  // start beat taken alone there lets the other port's start beat in.
+  // A source must hold a beat that was not taken, so in WAIT_SOF, the first
+  // cycle after INIT included, a port opens only for a beat already seen.
+  // One without tuser is dropped, and the start beats are taken on both
+  // ports in one cycle, so that a core reset loses both of them or neither.
+  // Both ports stay open in the cycle that starts the frame, so that the
+  // first line is taken at two pixels a cycle.
   assign pix_held = s_pix_tvalid && !s_pix_tready;
   assign ref_held = s_ref_tvalid && !s_ref_tready;
   assign start_held = pix_held && ref_held && s_pix_tuser && s_ref_tuser;
   assign start_taken = s_pix_tvalid && s_pix_tready && s_pix_tuser && s_ref_tvalid && s_ref_tready && s_ref_tuser;
-  assign pix_wait_take = init_active || start_taken || (pix_held && (!s_pix_tuser || start_held || (ref_present && ref_head_user)));
-  assign ref_wait_take = init_active || start_taken || (ref_held && (!s_ref_tuser || start_held || (pix_present && pix_head_user)));
+  assign pix_wait_take = start_taken || (pix_held && (!s_pix_tuser || start_held));
+  assign ref_wait_take = start_taken || (ref_held && (!s_ref_tuser || start_held));
 
   tnr_input_buffer #(
     .WIDTH(26)

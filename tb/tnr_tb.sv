@@ -430,8 +430,15 @@ module tnr_tb;
         report($sformatf("%s: master tvalid high during core reset or INIT", where));
       if (wb_beat != 0 || dm_beat != 0)
         report($sformatf("%s: master outputs not cleared during core reset or INIT", where));
-    end else if (cycle == core_release + INIT_CYCLES + 1 && !(seen.pix_ready && seen.ref_ready)) begin
-      report($sformatf("%s: input tready not raised in the first cycle after INIT", where));
+    end else if (cycle == core_release + INIT_CYCLES + 2 && live && !reset_hit) begin
+      // a beat offered in the first cycle after INIT is taken by the next cycle, unless it is
+      // a start beat and the other source offers none
+      if (core_drive_last.pix_valid && !core_seen_last.pix_ready && !seen.pix_ready &&
+          (!core_drive_last.pix_user || (core_drive_last.ref_valid && core_drive_last.ref_user)))
+        report($sformatf("%s: s_pix beat offered in the first cycle after INIT not taken by the next cycle", where));
+      if (core_drive_last.ref_valid && !core_seen_last.ref_ready && !seen.ref_ready &&
+          (!core_drive_last.ref_user || (core_drive_last.pix_valid && core_drive_last.pix_user)))
+        report($sformatf("%s: s_ref beat offered in the first cycle after INIT not taken by the next cycle", where));
     end
 
     if (!core_drive.rst_core_n) begin
