@@ -414,6 +414,12 @@ stages 500 um apart take 0.3 ns, so the trunk has 13 buffers. Trunk nets keep
 the default routing rule, since with twice the width and spacing the ECO's
 routing left them open. A clock gate with more than 64 registers hangs on the
 trunk beside its tap, so that its own tree starts where the band's tree does.
+A gate inside a tap's tree is moved there too when its registers arrive later
+at slow than the latest macro clock pin plus the margin below, because one
+gate far from its tap would otherwise set the balance target for every
+group. Placement puts some of the register file's stage gates beside their
+enable logic, over 500 um from the west tap, and before the move their
+registers arrived 0.35 to 0.42 ns after those of every other group.
 
 The tree builder works from each tap and each gate. Registers are clustered by
 six within 60 um under an ``sg13g2_buf_4`` leaf; band 2's leaves keep six
@@ -430,11 +436,13 @@ The taps and the gates on the trunk are then delayed until the mean register
 latency below each of them is the same at slow, and the gates inside a tap's
 tree follow, so the stream port registers in the south band sit on the
 register mean. The target is the later of the deepest group's mean and the
-latest macro clock pin plus 1.0 ns. The long macro branch is estimated here
+latest macro clock pin plus 0.9 ns. The long macro branch is estimated here
 with the platform's clock wire resistance, four times that of Metal4 and
 Metal5 where it is routed, and release 1.0's lead read 1.29 ns at this stage
 against 1.70 ns on the routed layout. In release 1.1 the lead read 1.073 ns
-at this stage and 1.525 ns on the routed layout. Most of each gap is taken
+at this stage and 1.525 ns on the routed layout, and in ``release_111``
+1.119 and 1.504 ns, so the margin of 0.9 ns gives 1.3 to 1.4 ns on the
+routed layout. Most of each gap is taken
 up by delay cells (``sg13g2_dlygate4sd3_1`` for 0.68 ns,
 ``sg13g2_dlygate4sd1_1`` for 0.30 ns), which cost 4.5 and 2.7 uW at typical
 where ``sg13g2_buf_16`` steps cost 76 uW and ``sg13g2_buf_2`` steps 8.4 uW for

@@ -387,13 +387,78 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# The macro branch's long wires are estimated here with the platform's
+# clock wire resistance, and routed on Metal4 and Metal5 they arrive
+# earlier: the routed layout reads the lead 0.39 to 0.45 ns higher than
+# this stage (release 1.1: 1.073 and 1.525 ns, release_111: 1.119 and
+# 1.504 ns). Plan 1.1 therefore asks for 0.9 ns here, for 1.3 to 1.4 ns on
+# the extracted layout, inside the plan's 1.1 to 1.6 ns.
+set macro_margin [expr {$plan eq "1.0" ? 1.25 : 0.9}]
+
+# deep gates
+# A clock gate far from its tap can set the balance target alone: the
+# register file's stage gates for channels 1 and 3 sat 515 um from the west
+# tap, their clock 1.1 ns behind the tap's input and their registers at
+# 3.49 ns, where no other group passed 3.07 ns. A gate whose group lies over
+# the macro floor (latest macro pin plus the margin) moves onto the input of
+# its tap, as a gate of over 64 registers does. A gate below another gate
+# stays, and tree buffers left without a load are removed.
+proc gate_path_free {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [string match clkbuf_trunk_* [$driver getName]]} { return 1 }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc remove_unloaded {net} {
+  set block [ord::get_db_block]
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq "" || [string match clkbuf_trunk_* [$driver getName]]} return
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+if {$plan eq "1.1"} {
+  set macro_floor [expr {[mean_clock_arrival clk_core slow] - [macro_clock_lead] + $macro_margin}]
+  set groups [clock_groups]
+  set taps [trunk_taps]
+  set moved_gates {}
+  dict for {name figures} [group_latencies slow] {
+    set mean [lindex $figures 1]
+    lassign [dict get $groups $name] inst pin root parent
+    if {$mean <= $macro_floor || $parent eq ""} continue
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || ![gate_path_free $inst]} continue
+    set clock [$inst findITerm CLK]
+    set old_net [$clock getNet]
+    $clock disconnect
+    $clock connect [[[dict get $taps $parent] findITerm A] getNet]
+    remove_unloaded $old_net
+    lappend moved_gates [format "%s %.3f" $name $mean]
+  }
+  puts [format "%d deep clock gates moved onto their tap's input (macro floor %.3f ns): %s" \
+    [llength $moved_gates] $macro_floor [join $moved_gates {, }]]
+  estimate_parasitics -placement
+}
+
 # tap balance
 # The bands' trees differ in depth with their sink counts, and each clock
 # gate's tree with its own. Each group whose registers arrive earlier on
 # average than the target gets buffers ahead of its tap buffer or gate, in
 # steps of one measured buffer delay. The target is the latest group's mean,
-# or the macro branch's latest pin plus 1.25 ns if that is later, so that
-# the macros lead by 1.1 ns or more.
+# or the macro branch's latest pin plus the margin if that is later.
 proc pad_ahead {inst pin count master} {
   set block [ord::get_db_block]
   set input [$inst findITerm $pin]
@@ -418,13 +483,6 @@ set padded [dict create]
 set steps [dict create]
 set added [dict create]
 set macro_latest [expr {[mean_clock_arrival clk_core slow] - [macro_clock_lead]}]
-# The macro branch's long wires are estimated here with the platform's
-# clock wire resistance, and routed on Metal4 and Metal5 they arrive
-# earlier: in release 1.0 the lead read 1.29 ns in this stage's report and
-# 1.696 ns on the extracted layout. Plan 1.1 therefore asks for 1.0 ns here,
-# which should give about 1.4 ns on the extracted layout, inside the plan's
-# 1.1 to 1.6 ns.
-set macro_margin [expr {$plan eq "1.0" ? 1.25 : 1.0}]
 
 # group means, with each tap at the latest group in its tree:
 # {means top nested groups}
@@ -541,9 +599,8 @@ set pad_step [expr {[llength $step_values] ? [tcl::mathop::+ {*}$step_values] / 
 puts [format "%d padding buffers in %d groups, %.3f ns a buffer at slow on average" $::pad_count [dict size $padded] $pad_step]
 
 # Where the registers' own depth sets the target, the lead can come out
-# above the margin. The routed layout reads it about 0.45 ns higher (release
-# 1.1: 1.073 ns here, 1.525 ns routed), so a lead over 1.15 ns here is
-# brought back to about 1.1 ns by buffers ahead of the macro branch.
+# above the margin. A lead over 0.15 ns above the margin is brought back to
+# 0.1 ns above it by buffers ahead of the macro branch.
 set lead [macro_clock_lead]
 set macro_pad [expr {$lead > $macro_margin + 0.15 ? int(round(($lead - $macro_margin - 0.1) / $pad_step)) : 0}]
 if {$macro_pad > 0} {
