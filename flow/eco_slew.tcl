@@ -1,9 +1,22 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_design $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+
+# The constraints are read after the extraction, since the port budgets
+# count from the register nearest the mean clock arrival and that register
+# is chosen when they are read: read before, on a netlist without wires,
+# it came out 0.18 ns after the extracted mean at fast (release_111_init),
+# and scan_in[5] read +0.08 ns of hold here where sign-off read -0.088 ns.
+read_libraries
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
+}
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# The last ECO round: slew on the extraction, nothing else
+# The last ECO round: slew, macro loads and missed hold on the extraction
 # The repair rounds buffer and size each net by their own estimate of its
 # wire, which the router can exceed two to three times where it takes a
 # long net round a congested region, and the nets that a round changes are
@@ -26,11 +39,8 @@ set block [ord::get_db_block]
 # register file, and the sign-off command failed 11 pins over the 1.0 ns
 # limit; release_12h left a sg13g2_nand2_2, the largest nand2, at 1.471 ns
 # on 460 um of wire to one buffer. Release 1.1's round leaves no net.)
-# Hold and the clock tree are not repaired here, and setup only where the
-# last repair round's rerouting left a miss (below).
-foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-  read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
-}
+# The clock tree is not repaired here, setup only where the last repair
+# round's rerouting left a miss, and hold only where it is missed (below).
 puts [format "routed: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow)" \
   [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -151,12 +161,24 @@ puts "slew on the extraction: [llength $over] nets over 0.8 ns, $split split, $s
 # it is. In the derivative's second pass a label map output drove 72 fF at
 # slow on the extraction, over the pin's 64 fF, so an sg13g2_buf_4 goes
 # beside the pin, a halo and a little more off the macro, and drives the net.
+# The pins are read from the verbose report, since report_check_types
+# -violators lists no capacitance miss here (release_111_init left
+# label_row's B_DOUT[28] at 64.98 fF), and a pin within 1 fF of its limit
+# counts as over, since rerouting beside it can add that much.
 sta::redirect_string_begin
-report_check_types -max_capacitance -violators
+report_check_types -max_capacitance -verbose -max_count 200 -digits 4
 set report [sta::redirect_string_end]
-set buffered 0
+set near {}
+set name ""
 foreach line [split $report "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  if {[regexp {^Pin (\S+) [\^v] \(corner } $line -> name]} continue
+  if {$name ne "" && [regexp {^Slack\s+(-?[0-9.]+)} $line -> slack]} {
+    if {$slack < 0.001 && $name ni $near} { lappend near $name }
+    set name ""
+  }
+}
+set buffered 0
+foreach name $near {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
   set iterm [sta::sta_to_db_pin $pin]
@@ -171,6 +193,18 @@ foreach line [split $report "\n"] {
   incr buffered
 }
 puts "capacitance on the extraction: $buffered macro outputs buffered"
+
+# hold missed on the extraction
+# The repair rounds read their constraints before the extraction, so their
+# port budgets start from another register than sign-off's and can hide a
+# port path's hold miss. Such misses are repaired here with the budgets
+# that sign-off uses.
+set hold_before [expr {min([worst_slack -min -scene fast], [worst_slack -min -scene slow])}]
+if {$hold_before < 0.03} {
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+  puts [format "hold on the extraction: %.3f ns before, %.3f ns at fast and %.3f ns at slow after" \
+    $hold_before [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
+}
 puts [format "estimated: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow)" \
   [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
 foreach net [$block getNets] {
