@@ -1,16 +1,25 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_lead.tcl
 set ::clock_tree_built 1
-load_design $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
-set block [ord::get_db_block]
 
 # extracted parasitics
 # The sign-off command's own extraction of the input, one file a corner, so
 # that the repair sees the slack that sign-off will. Extracting in this
-# session would leave wires that the router can't read again.
+# session would leave wires that the router can't read again. The
+# constraints are read after it, since the port budgets count from the
+# register nearest the mean clock arrival, chosen when they are read: read
+# on a netlist without wires, that register arrived 0.18 ns after the
+# extracted mean at fast (release_111_init), and a port path read 0.17 ns
+# more hold slack than sign-off found.
+read_libraries
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
 }
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
 puts [format "routed: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow)" \
   [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -195,10 +195,8 @@ foreach name $near {
 puts "capacitance on the extraction: $buffered macro outputs buffered"
 
 # hold missed on the extraction
-# The repair rounds read their constraints before the extraction, so their
-# port budgets start from another register than sign-off's and can hide a
-# port path's hold miss. Such misses are repaired here with the budgets
-# that sign-off uses.
+# Where the last repair round's rerouting left a hold miss, it is repaired
+# here as in the rounds.
 set hold_before [expr {min([worst_slack -min -scene fast], [worst_slack -min -scene slow])}]
 if {$hold_before < 0.03} {
   repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
