@@ -1,12 +1,17 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_design $::env(RESULTS_DIR)/6_final.odb
-set block [ord::get_db_block]
 
-# sign-off parasitics of the revision B layout
+# sign-off parasitics of the revision B layout, then the constraints, whose
+# port budgets count from the register nearest the extracted mean
+read_libraries
+read_db $::env(RESULTS_DIR)/6_final.odb
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   read_spef -corner $corner $::env(ECO_PARASITICS)/parasitics/$name.spef
 }
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
 
 # the changed cone
 set seed_register ""

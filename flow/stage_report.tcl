@@ -12,7 +12,6 @@ foreach lib [concat $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $:
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics
@@ -30,6 +29,11 @@ if {$stage eq "4_cts"} {
   write_spef $spef
   foreach corner {slow fast typical} { read_spef -corner $corner $spef }
 }
+
+# The constraints come after the parasitics, since the port budgets count
+# from the register nearest the mean clock arrival, chosen when they are
+# read.
+read_sdc $::env(SDC_FILE)
 
 set file [open $::env(REPORTS_DIR)/${stage}_$mode.txt w]
 puts $file "$stage, mode $mode"
