@@ -10,13 +10,14 @@ TopMetal2 straps that run the full width of the die.
 
 Ports, registers and cycle timing are specified in ``doc/interface.rst`` and
 the function in ``doc/plan.rst``. Figures from a layout come from the
-release run ``release_111`` (``runs/release_111.rst``), release 1.1.1, which
-built both revisions from an empty build folder at commit ``30462ad``,
-revision B again at ``e6fe5a1``, unless a table says otherwise. Release
-1.1.1 differs from release 1.1 (``release_11``, commit ``e6c5bc1``,
-``runs/release_11.rst``) only in the input ports' start-beat rule
-(``doc/interface.rst``, Input buffers); its outline, pins, macro placement,
-clock plan and flow are release 1.1's. Release 1.0 is ``release_10`` of
+release run ``release_111_init`` (``runs/release_111_init.rst``), release
+1.1.1, which built both revisions from an empty build folder at commit
+``770aae9`` and was completed at ``47caea9``, unless a table says
+otherwise. Release 1.1.1 differs from release 1.1 (``release_11``, commit
+``e6c5bc1``, ``runs/release_11.rst``) in the input ports' start-beat rule
+(``doc/interface.rst``, Input buffers), in the clock tree's balance target
+and in the ECO rounds; its outline, pins and macro placement are release
+1.1's. Release 1.0 is ``release_10`` of
 commit ``1a0b79b`` (``runs/release_10.rst``), with the layouts of
 ``release_full`` (``runs/release_full.rst``).
 Figures that rest on the kit's SRAM views (abstract LEF, Liberty models,
@@ -30,7 +31,7 @@ pins of ``trunk_full``'s routed database (``build/flow/6_final.odb``), read
 with OpenROAD and listed by position along each edge. Both give the same
 order. The pin script has not changed since, and the floorplan check
 (``scripts/check_floorplan.py``) held the routed databases of ``release_full``
-and of ``release_111``'s base to the same sides and order. Positions are pin centres along the edge, from the die's lower left
+and of ``release_111_init``'s base to the same sides and order. Positions are pin centres along the edge, from the die's lower left
 corner.
 
 Signal pins on the south and north edges are 0.24 x 0.96 um on Metal2 at a
@@ -155,14 +156,14 @@ synchronizers and is bounded to 9.52 ns inside the block, with no hold check.
 Timing uses derates of 5% early and late on cells and nets.
 
 The block's clock trees are built and balanced inside it. In
-``release_111`` the mean ``clk_core`` arrival at the registers is 3.151
-ns after the pin at the slow corner, 1.989 ns at typical and 1.337
-ns at fast, and the mean ``clk_ring`` arrival 0.519, 0.327 and
-0.214 ns. The SRAM clock pins run 1.504 ns ahead of the register mean at
-slow, 0.907 ns at typical and 0.572 ns at fast (flow's extraction, ``make
-clock-corners``). The registers on port paths arrive within 0.416, 0.253
-and 0.158 ns of the mean at slow, typical and fast (367 registers, bound
-0.5 ns), and clock-pin slew reaches 115.9 ps at typical (bound 150 ps). The Liberty views carry the
+``release_111_init`` the mean ``clk_core`` arrival at the registers is
+2.966 ns after the pin at the slow corner, 1.882 ns at typical and 1.271
+ns at fast, and the mean ``clk_ring`` arrival 0.500, 0.314 and 0.205 ns.
+The SRAM clock pins run 1.409 ns ahead of the register mean at slow, 0.859
+ns at typical and 0.551 ns at fast (flow's extraction, ``make
+clock-corners``). The registers on port paths arrive within 0.361, 0.228
+and 0.150 ns of the mean at slow, typical and fast (366 registers, bound
+0.5 ns), and clock-pin slew reaches 118.7 ps at typical (bound 150 ps). The Liberty views carry the
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 Resets
@@ -292,13 +293,13 @@ lies at the middle of a strap, 1.69 mm from either feed.
      - Static IR drop (estimate)
      - Limit
    * - ``VDD``
-     - 0.203% of the supply
-     - 3%
-   * - ``VSS``
      - 0.206% of the supply
      - 3%
+   * - ``VSS``
+     - 0.203% of the supply
+     - 3%
 
-The drop is that of ``release_111``'s base at 45.53 mW (see Power). The chip's own
+The drop is that of ``release_111_init``'s base at 45.32 mW (see Power). The chip's own
 drop up to the strap ends adds to these figures.
 
 Keep-outs and halos
@@ -405,7 +406,7 @@ In shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns.
 bypassing their synchronizers. Both are 0 in functional use. In test they
 may change only while ``clk_core`` is stopped, or at least four ``clk_core``
 periods (38.08 ns) before its next active edge. The scan flush of
-``release_111``'s routed base netlist shifted 2,629 bits through all nine
+``release_111_init``'s routed base netlist shifted 2,629 bits through all nine
 chains and compared every scan output.
 
 Power
@@ -418,9 +419,9 @@ Power
      - Value
      - Run
    * - Power on the workload (estimate)
-     - 45.53 mW (internal 36.04, switching 9.48, leakage
-       0.02; clock network 12.17, SRAMs 14.84)
-     - ``release_111``, base
+     - 45.32 mW (internal 35.87, switching 9.43, leakage
+       0.02; clock network 11.97, SRAMs 14.84)
+     - ``release_111_init``, base
    * - Power on the workload, release 1.1 (estimate)
      - 45.36 mW (clock network 11.88)
      - ``clock11_c8`` and ``release_11``, base
@@ -597,16 +598,16 @@ resized none, and ``scripts/eco_count.py`` found the changed cells equal to
 the ``[frozen]`` except list. Its verdict there is SIGNOFF PASS, with setup
 +0.269 ns and hold +0.006 ns, and 45.36 mW on the workload.
 
-On release 1.1.1's base (``release_111``) the seed register and its hold
-mux lie in band 1, about 1.3 mm from every spare group, and spare group 0
-came to 4,409 um of new wire. ``flow/eco_revb.tcl`` then moves both spare
-gates beside the hold mux before it rewires them, so the two gates are
-moved and fill changes beside them. In ``release_111`` the gates moved to
-(1,481.3, 638.8) and (1,483.7, 638.8) um, 8 nets have new wires, and the
-verdict is SIGNOFF PASS with ``eco_cells`` 2 (two cells moved, none added
-or resized besides fill), setup +0.233 ns and hold +0.051 ns, 45.53 mW on
-the workload, and ``issue_seed`` at +1.017 ns of setup at slow and
-+0.332 ns of hold at fast.
+On release 1.1.1's first base (``release_111``) the seed register and its
+hold mux lay in band 1, about 1.3 mm from every spare group, and spare group
+0 came to 4,409 um of new wire. ``flow/eco_revb.tcl`` then moves both spare
+gates beside the hold mux before it rewires them. On the base of
+``release_111_init`` the ECO chose spare group 4, 578.0 um of new wire away,
+under the 1,000 um bound, so no gate moved: it rewired the group's two
+gates and one mux input, 9 nets have new wires, and the verdict is SIGNOFF
+PASS with ``eco_cells`` 0, setup +0.227 ns and hold +0.050 ns, 45.32 mW on
+the workload, and ``issue_seed`` at +0.495 ns of setup at slow and +0.376
+ns of hold at fast.
 
 Derivative SP
 -------------

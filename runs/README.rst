@@ -523,3 +523,31 @@ macros.
      - ``clocks`` failed: port-register skew 0.520 ns at slow at
        ``u_pix_buffer/second_data[25]`` (limit 0.5, 2 of 365 over);
        register mean 2.856 ns (``runs/sp_mend.rst``)
+   * - ``clock_deep``
+     - ``96ff9d5`` RTL, scratch ``flow/cts.tcl``; kept as ``770aae9``
+     - tree stage and global route of three trees on the INIT mend's
+       placement, at four threads
+     - -0.188 (global route, margin 0.9)
+     - -0.277
+     - -0.120 at fast
+     - 0
+     -
+     - target 3.490 ns with the previous tree, 3.081 ns with deep gates on
+       the trunk and margin 0.9; register mean 2.974 ns at global route
+       against ``release_111``'s 3.163 (``runs/clock_deep.rst``)
+   * - ``release_111_init``
+     - ``770aae9``; completed at ``085db24``, ``a4c51f4``, ``eb8bc6e`` and
+       ``47caea9``
+     - release 1.1.1 with the INIT mend and the tree of ``770aae9``: both
+       revisions from an empty ``build/`` in a clean checkout at ten
+       threads, with ``SIGNOFF_RECORD=1``, views, the sign-off command and
+       the own checks, then ``signoff run --release`` on both
+     - +0.203 (sign-off, func, slow)
+     - 0
+     - +0.050 at fast
+     - 0
+     - 0 (862 rules)
+     - both revisions SIGNOFF PASS (29 and 30 passed) after the first
+       sign-off failed hold at ``scan_in[5]`` (-0.088 ns) and a macro load
+       (64.98 fF), which the ECO scripts had misread; 45.319 mW, register
+       mean 2.966 ns at slow, port skew 0.361 ns (``runs/release_111_init.rst``)

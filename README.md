@@ -11,9 +11,9 @@ one flat block, `tnr`, in IHP SG13G2 with fourteen SRAM macros.
 
 ![routed layout by unit](runs/layout_units.png)
 
-The picture is release 1.1.1's routed base (run `release_111`), drawn from
-its database by `scripts/layout_units_png.py`: SRAMs in grey with their pin
-edge, standard cells coloured by unit (streams orange, line buffers blue,
+The picture is release 1.1.1's routed base (run `release_111_init`), drawn
+from its database by `scripts/layout_units_png.py`: SRAMs in grey with their
+pin edge, standard cells coloured by unit (streams orange, line buffers blue,
 motion and noise model green, filter violet, labeler red, resolve yellow,
 register file teal, frame control and resets dark grey, clock tree black),
 the clock trunk in red and the macro branch in blue.
@@ -21,44 +21,58 @@ the clock trunk in red and the macro branch in blue.
 Release 1.1.1
 -------------
 
-Release 1.1.1 is release 1.1 with one fault of the input ports mended. In
-`WAIT_SOF` each port used to take beats on its own, so `s_pix` could hold
-its start beat while `s_ref` offered none, and a core reset then lost that
-beat and left the two streams joined one frame apart for good. The ports
-now take the start beats of a frame only together, in one cycle
-(`doc/interface.rst`, Input buffers), and the bench case `core_reset` ends
-with such a reset. The outline, pins, macro placement, clock plan 1.1 and
-flow are release 1.1's.
+Release 1.1.1 is release 1.1 with the input ports' start-beat rule mended.
+In `WAIT_SOF` each port used to take beats on its own, and later still
+opened in the first cycle after `INIT` whatever was offered, so one
+stream's start beat could be taken without the other's, and a core reset
+then left the two streams joined one frame apart for good. The ports now
+take the start beats of a frame only together, in one cycle, the first
+cycle after `INIT` included (`doc/interface.rst`, Input buffers). The bench
+case `core_reset` ends with a core reset in `WAIT_SOF` while `s_pix` offers
+its start beat alone, and a second one five cycles after the `INIT` that
+follows. The outline, pins and macro placement are release 1.1's. The
+clock tree moves a clock gate that lies far from its tap onto the trunk
+and asks for a macro lead of 0.9 ns at the tree stage
+(`runs/clock_deep.rst`), and the ECO rounds read the constraints after the
+sign-off extraction, as the sign-off command does.
 
-Its release run, `release_111` (`runs/release_111.rst`), built both
-revisions from an empty `build/` in a clean checkout of commit `30462ad`
-(`make -j3 eco-route NUM_CORES=10`, then `make -j3 signoff NUM_CORES=10
-SIGNOFF_JOBS=7 SIGNOFF_RECORD=1`). Revision B's timing step then stopped
-the run with a setup miss of 3.839 ns at `issue_seed`, since the seed
-register now lies in band 1, 1.3 mm from every spare group. Commit
-`e6fe5a1` moves the two spare gates beside the register in that case, and
-revision B and its sign-off were built again in the same checkout
-(`make -j3 signoff-revb views-revb`), the base untouched:
+Its release run, `release_111_init` (`runs/release_111_init.rst`), built
+both revisions from an empty `build/` in a clean checkout of commit
+`770aae9` (`make -j3 eco-route NUM_CORES=10`, then `make -j3 signoff
+NUM_CORES=10 SIGNOFF_JOBS=7 SIGNOFF_RECORD=1`). Four commits were pulled
+into the same checkout during the run, and `make` rebuilt what they
+changed, so the layout rebuilds from `47caea9` as it stands. `085db24` names
+spare group 4 in revision B's except list, which the ECO chose on the new
+base. `a4c51f4` and `eb8bc6e` make the slew round and the repair rounds read
+the SDC after the extraction, and let the slew round read macro loads from
+the verbose report and repair missed hold. Before them the first sign-off
+failed `slack` (hold at `scan_in[5]`, -0.088 ns at fast) and `electrical`
+(`label_row`'s `B_DOUT[28]` at 64.98 fF, limit 64). The base was then
+rebuilt from its first repair round. `47caea9` does the same for the stage
+reports and revision B's timing report, which only report, and the final
+stage reports and `make eco-timing` were run again at it.
 
-- `SIGNOFF PASS tnr: 28 passed` (not applicable: `lock`, `frozen`,
-  `rebuilt`, `levels`, `faults`, `record`) and `SIGNOFF PASS tnr_eco: 30
-  passed` (not applicable: `rebuilt`, `levels`, `faults`, `record`), with
-  no row of `signoff/pending` for either configuration. `record` is not judged in a run that renews the
-  rows (`SIGNOFF_RECORD=1`), and `lock` was not judged in the base's run,
-  since the locked limits were not yet beside the checkout. The renewed rows
-  are in `runs/signoff.csv`.
+- `SIGNOFF PASS tnr: 29 passed` (not applicable: `frozen`, `rebuilt`,
+  `levels`, `faults`, `record`) and `SIGNOFF PASS tnr_eco: 30 passed` (not
+  applicable: `rebuilt`, `levels`, `faults`, `record`), `lock` among the
+  passes, with no row of `signoff/pending` for either configuration.
+  `record` is not judged in a run that renews the rows
+  (`SIGNOFF_RECORD=1`); the renewed rows are in `runs/signoff.csv`.
 - `signoff run --release`, with the locked limits beside the checkout:
-  `SIGNOFF PASS tnr: 30 passed` and `SIGNOFF PASS tnr_eco: 31 passed`, `lock` and `record`
-  among the passes (it leaves out the kit's extra DRC rules at this size;
-  the plain runs checked them).
+  `SIGNOFF PASS tnr: 30 passed` and `SIGNOFF PASS tnr_eco: 31 passed`,
+  `lock` and `record` among the passes (it leaves out the kit's extra DRC
+  rules at this size; the plain runs checked them).
 - The project's own checks passed on both routed databases (base 5 of 5,
   revision B 6 of 6).
-- Power 45.53 mW (limit 47.6), setup +0.233 ns, hold +0.051 ns at fast,
-  port-register skew 0.416 ns, IR drop 0.206%, DRC and LVS clean. Revision
-  B moves two cells and adds, resizes or removes none besides fill
-  (`eco_cells` 2, limit 250).
+- Power 45.32 mW (limit 47.6), setup +0.203 ns, hold +0.050 ns at fast,
+  port-register skew 0.361 ns, register mean 2.966 ns at slow (aim 3 ns),
+  IR drop 0.206%, DRC and LVS clean. Revision B rewires three cells and
+  adds, moves or resizes none (`eco_cells` 0, limit 250).
 
-The commits after `e6fe5a1` change documents and run records only.
+The commits after `47caea9` change documents and run records only. The
+earlier build of release 1.1.1, `release_111` (`runs/release_111.rst`,
+commit `30462ad`, revision B at `e6fe5a1`), has the RTL before the mend of
+the first cycle after `INIT`.
 
 Release 1.1 is commit `e6c5bc1`, signed off in `release_11`
 (`runs/release_11.rst`) at 45.36 mW, and release 1.0 is commit `05c39b8`,
@@ -78,11 +92,12 @@ and judges both revisions with their hand-off views. Release 1.1.1 is the
 default.
 
 The derivative's layout and every figure below are of commits `7d76616`
-and `27c6585`, whose RTL is that before the mend of the input ports
-(`1b850fc`), which the derivative shares. It has not been built again with
-the mended RTL. Its function checks on the current RTL (bench, coverage and
-mutants of `signoff/tnr_sp.toml`) and its flow through placement pass in
-CI.
+and `27c6585`, whose RTL is that before both mends of the input ports
+(`1b850fc` and `96ff9d5`) and whose tree and ECO scripts are those before
+`770aae9`, `a4c51f4`, `eb8bc6e` and `47caea9`; the derivative shares all of
+them. It has not been built again since. Its function checks on the
+current RTL (bench, coverage and mutants of `signoff/tnr_sp.toml`) and its
+flow through placement pass in CI.
 
 ![derivative routed layout by unit](runs/layout_sp_units.png)
 
@@ -201,86 +216,87 @@ Open:
 - The mutants' five survivors on the derivative are those of release 1.1 at
   the same lines of unchanged units (`runs/mutants_second.rst` gives why no
   output can differ, from reading the RTL); no case was added for them.
-- A layout and sign-off of the derivative with the mended input ports. Its
-  first flow run with them (`sp_mend`, `runs/sp_mend.rst`, commit
-  `c413664`, fourteen threads, only the timing and clock checks) meets setup
-  (+0.437 ns) and hold (+0.050 ns) but fails port-register skew: 0.520 ns
-  at slow at `u_stream_in/u_pix_buffer/second_data[25]` (limit 0.5), 2 of
-  365 port registers over.
+- A layout and sign-off of the derivative with the mended input ports and
+  the current tree and ECO scripts. Its first flow run with the first mend
+  (`sp_mend`, `runs/sp_mend.rst`, commit `c413664`, fourteen threads, only
+  the timing and clock checks) meets setup (+0.437 ns) and hold (+0.050 ns)
+  but fails port-register skew: 0.520 ns at slow at
+  `u_stream_in/u_pix_buffer/second_data[25]` (limit 0.5), 2 of 365 port
+  registers over. No derivative flow has run at `96ff9d5` or later.
 
 Targets and results
 -------------------
 
 The outline is frozen (core 3,427.68 x 2,441.88 um, die 3,450.36 x
-2,464.56 um). Release 1.1.1's netlist differs from release 1.1's only in
-the input ports' start-beat rule. Figures are the sign-off command's unless
+2,464.56 um). Release 1.1.1's RTL differs from release 1.1's only in the
+input ports' start-beat rule. Figures are the sign-off command's unless
 the source says otherwise. Figures that rest on the kit's SRAM views
 (abstract LEF, Liberty models, black boxes in LVS) are estimates for the
 macros' insides.
 
-| Target | Specification | Release 1.1 (`release_11`, revision A) | Release 1.1.1 (`release_111`, revision A) | Source |
+| Target | Specification | Release 1.1 (`release_11`, revision A) | Release 1.1.1 (`release_111_init`, revision A) | Source |
 |---|---|---|---|---|
-| Power on the workload | 47.6 mW or less (10% under release 1.0's 52.94), at typical, mode `func`, whole workload (estimate) | 45.36 mW, clock network 11.88 | 45.53 mW, clock network 12.17 | `signoff` power, goals |
+| Power on the workload | 47.6 mW or less (10% under release 1.0's 52.94), at typical, mode `func`, whole workload (estimate) | 45.36 mW, clock network 11.88 | 45.32 mW, clock network 11.97 | `signoff` power, goals |
 | Workload length | 308,476.56 ns | 308,476.56 ns | 308,476.56 ns | `signoff` power, goals |
 | Line rate | 2 pixels per cycle | 2.00 | 2.00 | `signoff` bench |
 | Bench against model | cycle for cycle, every run | 12 of 12 runs on RTL and both netlists | 12 of 12 | `signoff` bench, gatesim |
 | Coverage | 90% lines and branches | 99.6% lines, 97.7% branches | 99.6% lines, 97.7% branches | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (6 survivors argued in `runs/mutants_second.rst`) | 90% and 85%, the same six survivors | `signoff` mutants |
-| Logic cells | about 31,000 | 32,654 synthesized (30,833 counted by `size`) | 32,481 synthesized (30,669 counted by `size`), 7,586 registers | `signoff` size |
+| Logic cells | about 31,000 | 32,654 synthesized (30,833 counted by `size`) | 32,562 synthesized (30,750 counted by `size`), 7,586 registers | `signoff` size |
 | Equivalence, crossings, structure | proved, listed, clean | pass | pass (7,586 registers, 98 outputs, 4,204 macro inputs) | `signoff` equiv, rtl, crossings, structure |
-| Core clock, setup | 9.52 ns, slow corner, 5% OCV | worst +0.269 ns (func and shift, slow); TNS 0 | worst +0.233 ns (func, slow), +0.335 ns (shift); TNS 0 | `signoff` slack |
-| Hold | met at every corner | worst +0.005 ns at fast (func and shift) | worst +0.051 ns at fast, +0.067 ns at slow | `signoff` slack |
-| Clock-pin slew | 150 ps at typical | 116.1 ps, no pin over | 115.9 ps, no pin over | `signoff` clocks |
-| Port registers | within 0.5 ns of the mean arrival | 0.395 / 0.210 / 0.121 ns at slow / typical / fast | 0.416 / 0.253 / 0.158 ns (367 registers) | `signoff` clocks |
-| Register clock mean | under 3 ns at slow (aim) | 3.076 ns (aim not met); 2.974 ns in the flow's report | 3.151 ns (aim not met); 3.053 ns in the flow's report (aim not met) | `signoff` clocks; `build/flow/reports/6_final_func.txt` |
-| Register latency spread | reported | 1.263 / 0.871 / 0.621 ns | 1.161 / 0.734 / 0.554 ns | `build/flow/reports/6_final_func.txt` |
-| Macro clock lead | 1.1 to 1.6 ns at slow (plan) | 1.525 ns (0.912 / 0.569 at typical / fast) | 1.504 ns (0.907 / 0.572 at typical / fast) | `build/flow/reports/6_final_func.txt`; `make clock-corners` for typical and fast |
-| Clock tree cells | reported | 2,802 cells, 0.0510 mm2 | 2,850 cells, 0.0519 mm2 | `build/flow/reports/6_final_func.txt` |
-| Electrical | Liberty and SDC limits | no miss; worst data slew 0.542 ns at slow | no miss; worst data slew 0.496 ns at slow (`region_stats` `A_ADDR[0]`, limit 0.595), worst load 58.49 fF (limit 64) | `signoff` electrical |
-| Utilization | 53 +- 2% | 52.61% (sign-off), 52.59% (`check_floorplan.py`) | 52.60% (sign-off), 52.58% (`check_floorplan.py`) | `signoff` placement |
+| Core clock, setup | 9.52 ns, slow corner, 5% OCV | worst +0.269 ns (func and shift, slow); TNS 0 | worst +0.203 ns (func, slow), +0.227 ns (shift); TNS 0 | `signoff` slack |
+| Hold | met at every corner | worst +0.005 ns at fast (func and shift) | worst +0.050 ns at fast, +0.078 ns at slow, +0.090 ns at typical | `signoff` slack |
+| Clock-pin slew | 150 ps at typical | 116.1 ps, no pin over | 118.7 ps, no pin over | `signoff` clocks |
+| Port registers | within 0.5 ns of the mean arrival | 0.395 / 0.210 / 0.121 ns at slow / typical / fast | 0.361 / 0.228 / 0.150 ns (366 registers) | `signoff` clocks |
+| Register clock mean | under 3 ns at slow (aim) | 3.076 ns (aim not met); 2.974 ns in the flow's report | 2.966 / 1.882 / 1.271 ns at slow / typical / fast; 2.858 ns at slow in the flow's report | `signoff` clocks; `build/flow/reports/6_final_func.txt` |
+| Register latency spread | reported | 1.263 / 0.871 / 0.621 ns | 0.996 / 0.699 / 0.507 ns | `build/flow/reports/6_final_func.txt` |
+| Macro clock lead | 1.1 to 1.6 ns at slow (plan) | 1.525 ns (0.912 / 0.569 at typical / fast) | 1.409 ns (0.859 / 0.551 at typical / fast) | `build/flow/reports/6_final_func.txt`; `make clock-corners` for typical and fast |
+| Clock tree cells | reported | 2,802 cells, 0.0510 mm2 | 2,788 cells, 0.0513 mm2 | `build/flow/reports/6_final_func.txt` |
+| Electrical | Liberty and SDC limits | no miss; worst data slew 0.542 ns at slow | no miss; worst data slew 0.491 ns at slow (`region_stats` `B_ADDR[0]`, limit 0.595), worst load 55.66 fF (`lb_ref_0` `B_DOUT[29]`, limit 64) | `signoff` electrical |
+| Utilization | 53 +- 2% | 52.61% (sign-off), 52.59% (`check_floorplan.py`) | 52.62% (sign-off), 52.60% (`check_floorplan.py`) | `signoff` placement |
 | Aspect ratio | 1.4:1, long edge south | 1.400 | 1.400 | `signoff` placement |
 | Routing, antennas | clean | no violation, no global-route overflow | no violation, no global-route overflow | `signoff` routing, antenna |
-| Static IR drop | 3% per rail | 0.197% VDD, 0.208% VSS | 0.203% VDD, 0.206% VSS | `signoff` ir, power |
+| Static IR drop | 3% per rail | 0.197% VDD, 0.208% VSS | 0.206% VDD, 0.203% VSS | `signoff` ir, power |
 | DRC, LVS | clean, no waiver | no violation (862 rules); LVS match (SRAMs as black boxes) | no violation (862 rules); LVS match (SRAMs as black boxes) | `signoff` drc, lvs |
 | Scan flush, four-state, floorplan | every chain, no unknown control output; 53 +- 2%, 1.4:1, pin sides | 2,629 bits over 9 chains; pass; pass | 2,629 bits over 9 chains; pass; pass | `scripts/scan_flush.sh`, `scripts/four_state.sh`, `scripts/check_floorplan.py` |
 
 Power by class, from `scripts/power_breakdown.py` on each run's sign-off
 folder (`runs/clock11_c8.rst`, whose table `release_11` repeats to the last
-digit, and `runs/release_111.rst`; release 1.0's is in `runs/power_10.rst`).
-Internal power is the cells' own; switching is that of the nets that they
-drive.
+digit, and `runs/release_111_init.rst`; release 1.0's is in
+`runs/power_10.rst`). Internal power is the cells' own; switching is that
+of the nets that they drive.
 
 | Class | 1.1 cells | 1.1 internal (mW) | 1.1 switching (mW) | 1.1.1 cells | 1.1.1 internal (mW) | 1.1.1 switching (mW) |
 |---|---|---|---|---|---|---|
-| tree leaves | 1,002 | 2.12 | 2.89 | 1,015 | 2.13 | 2.98 |
-| tree upper levels | 852 | 1.66 | 1.93 | 851 | 1.74 | 1.97 |
-| balance padding | 379 | 1.04 | 0.46 | 415 | 1.16 | 0.43 |
-| trunk and clock-net repair buffers | 28 | 0.41 | 0.52 | 38 | 0.40 | 0.47 |
-| macro branch | 23 | 0.25 | 0.25 | 23 | 0.25 | 0.24 |
-| far-load and branch buffers | 431 | 0.10 | 0.09 | 421 | 0.14 | 0.11 |
+| tree leaves | 1,002 | 2.12 | 2.89 | 990 | 2.11 | 2.90 |
+| tree upper levels | 852 | 1.66 | 1.93 | 862 | 1.75 | 2.02 |
+| balance padding | 379 | 1.04 | 0.46 | 363 | 1.09 | 0.39 |
+| trunk and clock-net repair buffers | 28 | 0.41 | 0.52 | 29 | 0.42 | 0.52 |
+| macro branch | 23 | 0.25 | 0.25 | 23 | 0.25 | 0.23 |
+| far-load and branch buffers | 431 | 0.10 | 0.09 | 434 | 0.09 | 0.07 |
 | clock gates | 87 | 0.14 | 0.01 | 87 | 0.14 | 0.01 |
-| registers | 7,586 | 14.15 | 0.53 | 7,586 | 14.15 | 0.56 |
-| SRAMs | 14 | 14.80 | 0.02 | 14 | 14.81 | 0.03 |
-| repair buffers on data nets | 6,929 | 0.38 | 1.67 | 6,914 | 0.38 | 1.58 |
-| hold buffers | 2,384 | 0.15 | 0.03 | 2,353 | 0.13 | 0.03 |
+| registers | 7,586 | 14.15 | 0.53 | 7,586 | 14.15 | 0.55 |
+| SRAMs | 14 | 14.80 | 0.02 | 14 | 14.81 | 0.02 |
+| repair buffers on data nets | 6,929 | 0.38 | 1.67 | 6,939 | 0.38 | 1.60 |
+| hold buffers | 2,384 | 0.15 | 0.03 | 2,456 | 0.08 | 0.02 |
 | port buffers | 217 | 0.02 | 0.06 | 215 | 0.02 | 0.06 |
-| other logic | 29,541 | 0.59 | 1.05 | 29,376 | 0.59 | 1.02 |
+| other logic | 29,541 | 0.59 | 1.05 | 29,458 | 0.59 | 1.06 |
 
 The clock tree, the first seven rows, takes 11.87 mW in release 1.1 and
-12.16 mW in release 1.1.1 (19.36 mW in release 1.0).
+11.97 mW in release 1.1.1 (19.36 mW in release 1.0).
 
 Revision B in the same run (`build/flow_revb`, `signoff/tnr_eco.toml`):
 
-| Target | Specification | Release 1.1 (`release_11`) | Release 1.1.1 (`release_111`) | Source |
+| Target | Specification | Release 1.1 (`release_11`) | Release 1.1.1 (`release_111_init`) | Source |
 |---|---|---|---|---|
-| Change budget | at most 250 cells added or moved | 0 added, 0 moved, 0 resized: two spare gates and one mux input rewired, equal to the committed except list | 0 added, 2 moved, 0 resized by the sign-off command (`eco_cells` 2): the two spare gates moved beside the hold mux and rewired, and one mux input rewired, equal to the committed except list; `eco_count.py` also counts fill (2 added, 3 resized, 6 removed) | `signoff` goals, frozen; `scripts/eco_count.py` |
-| Frozen base | clock tree, ports, pins, pin order, outline kept | 0 changes outside the three listed cells | 0 changes outside the three listed cells (`frozen` 8 of 8, 8 nets with new wires) | `signoff` frozen |
+| Change budget | at most 250 cells added or moved | 0 added, 0 moved, 0 resized: two spare gates and one mux input rewired, equal to the committed except list | 0 added, 0 moved, 0 resized (`eco_cells` 0): spare group 4's two gates and one mux input rewired, equal to the committed except list | `signoff` goals, frozen; `scripts/eco_count.py` |
+| Frozen base | clock tree, ports, pins, pin order, outline kept | 0 changes outside the three listed cells | 0 changes outside the three listed cells (`frozen` 8 of 8) | `signoff` frozen |
 | Equivalence | with the resynthesized patched RTL | 7,586 registers, 98 outputs, 4,204 macro inputs proved equal | 7,586 registers, 98 outputs, 4,204 macro inputs proved equal | `signoff` equiv |
-| Timing | as the base | setup +0.269 ns, hold +0.006 ns | setup +0.233 ns, hold +0.051 ns; `issue_seed` +1.017 ns of setup at slow and +0.332 ns of hold at fast | `signoff` slack; `make eco-timing` |
-| Power | 47.6 mW or less | 45.36 mW | 45.53 mW | `signoff` power, goals |
-| Electrical | Liberty and SDC limits | no miss; worst data slew 0.542 ns at slow (`lb_cur_2` `A_DIN[10]`) | no miss; worst data slew 0.496 ns at slow (`region_stats` `A_ADDR[0]`) | `signoff` electrical |
-| DRC, LVS, IR drop | clean; 3% | no violation; match; 0.197% VDD | no violation (862 rules); match; 0.203% VDD, 0.206% VSS | `signoff` drc, lvs, ir |
-| Scan flush, four-state, floorplan | as the base | 2,629 bits over 9 chains; control outputs known; pass | 2,629 bits over 9 chains; control outputs known; 52.58%, aspect 1.400 | own scripts on `build/flow_revb/6_final.odb` |
+| Timing | as the base | setup +0.269 ns, hold +0.006 ns | setup +0.227 ns, hold +0.050 ns; `issue_seed` +0.495 ns of setup at slow and +0.376 ns of hold at fast | `signoff` slack; `make eco-timing` |
+| Power | 47.6 mW or less | 45.36 mW | 45.32 mW | `signoff` power, goals |
+| Electrical | Liberty and SDC limits | no miss; worst data slew 0.542 ns at slow (`lb_cur_2` `A_DIN[10]`) | no miss; worst data slew 0.491 ns at slow (`region_stats` `B_ADDR[0]`) | `signoff` electrical |
+| DRC, LVS, IR drop | clean; 3% | no violation; match; 0.197% VDD | no violation (862 rules); match; 0.206% VDD, 0.203% VSS | `signoff` drc, lvs, ir |
+| Scan flush, four-state, floorplan | as the base | 2,629 bits over 9 chains; control outputs known; pass | 2,629 bits over 9 chains; control outputs known; 52.60%, aspect 1.400 | own scripts on `build/flow_revb/6_final.odb` |
 | Bench against the patched model | every revision A case plus `mask_seed` | 12 of 12 runs on RTL and both netlists | 12 of 12 runs on RTL and both netlists | `signoff` bench, gatesim |
 
 Closed and open
@@ -317,7 +333,14 @@ ports take a frame's two start beats only together, in the specification,
 the model, the RTL and every case, with the core reset in `WAIT_SOF` as
 the last phase of `core_reset` (its check fails on the previous model); the
 ECO's spare gates moved beside the seed register when their group lies far
-from it; the release run `release_111`.
+from it; the release run `release_111`. Then the first cycle after `INIT`
+under the same rule, with a second core reset five cycles after `INIT` as
+the last phase of `core_reset` (its check fails on the previous model and
+RTL); clock gates far from their tap moved onto the trunk and a macro
+margin of 0.9 ns, for a register mean under 3 ns at slow; the ECO scripts
+reading the constraints after the extraction, and the slew round buffering
+macro outputs from the verbose report and repairing missed hold; the
+release run `release_111_init`.
 
 The project's own checks: the four-state Icarus check
 (`scripts/four_state.sh`) finds every control output at 0 or 1 after reset
@@ -334,27 +357,24 @@ and was seen to fail with a revision missing and with one failed check.
 
 Open:
 
-- The locked bench requires both input `tready` high in the first cycle
-  after `INIT` whatever the sources offer, so a start beat that one source
-  offers in that cycle while the other offers none is taken alone. A second
-  core reset before the other start beat is taken then leaves the streams
-  joined one frame apart until both sources restart
-  (`doc/integration.rst`, Known functional limits). No case covers it.
-- The register mean at slow is 3.053 ns in the flow's own report of
-  `release_111`'s routed base and 3.151 ns by the sign-off command, over
-  the plan's aim of 3 ns (release 1.1: 2.974 and 3.076 ns). At typical
-  both read 1.989 ns. The sign-off command's note says
-  that the kit's extraction rules are nominal only and that it takes max
-  and min RC as their capacitance times 1.12 and 0.88, while the flow's
-  report reads the nominal extraction at every corner; that fits the
-  differences at slow (+0.098 ns) and fast (-0.047 ns). The aim by the
-  sign-off command's figure then needs a flow mean near 2.9 ns. The latest macro clock pin, up to
-  4,300 um of wire from the clock port, bounds it: the tree stage pads every
-  group to that pin plus 1.0 ns (`runs/clock_11.rst`).
+- The register mean at slow meets the 3 ns aim by 0.034 ns by the sign-off
+  command (2.966 ns) and by 0.142 ns in the flow's report (2.858 ns). The
+  sign-off command's note says that the kit's extraction rules are nominal
+  only and that it takes max and min RC as their capacitance times 1.12 and
+  0.88, while the flow's report reads the nominal extraction at every
+  corner; that fits the differences at slow (+0.108 ns) and fast
+  (-0.054 ns). The tree stage pads every group to the latest macro clock
+  pin plus 0.9 ns (`runs/clock_deep.rst`), so the pin, up to 4,300 um of
+  wire from the clock port, bounds the mean.
 - `signoff run --release` does not run the kit's extra DRC rules on a
-  block of this size; the plain sign-off runs of `release_111` ran them
-  (862 rules) and found no violation.
-- Repair buffers on data nets (6,914 cells, 1.96 mW in `release_111`, of
+  block of this size; the plain sign-off runs of `release_111_init` ran
+  them (862 rules) and found no violation.
+- The ECO repair rounds judge port paths with the budgets that sign-off
+  uses only since `eb8bc6e`; `flow/clock_corners.tcl` still reads the SDC
+  before its extraction, which changes none of its figures (latency and
+  lead), and the stage reports read the nominal extraction at every
+  corner.
+- Repair buffers on data nets (6,939 cells, 1.98 mW in `release_111_init`, of
   which 0.38 mW is their own internal power) were read by class and by the
   nets they drive in release 1.1 (`runs/clock11_c8.rst`); no placement
   change was made to take them back.
@@ -371,7 +391,7 @@ Open:
   proof (`runs/revb_bench.rst`).
 
 `doc/integration.rst` holds the integration notes with the figures of
-`release_111`.
+`release_111_init`.
 
 Tools
 -----
