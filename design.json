@@ -71,7 +71,8 @@
       "+case=ring_reset",
       "+case=both_reset",
       "+case=framing",
-      "+case=reset_sweep"
+      "+case=reset_sweep",
+      "+case=bright"
     ]
   },
   "spec": "doc/plan.rst",

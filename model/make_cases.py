@@ -1568,6 +1568,48 @@ def case_reset_sweep():
     return bench
 
 
+def bright_frames(rng, count, sigma_cur=6.0, sigma_ref=3.0):
+    # a still scene on a ramp over the whole 12-bit range, so that blended
+    # outputs reach the upper half (bit 11) and the ends 0 and 4095
+    frames = []
+    for _ in range(count):
+        cur = [[0] * WIDTH for _ in range(HEIGHT)]
+        ref = [[0] * WIDTH for _ in range(HEIGHT)]
+        history = [[0] * WIDTH for _ in range(HEIGHT)]
+        for y in range(HEIGHT):
+            for x in range(WIDTH):
+                value = (32 * x + 9 * y) % 4160 - 32
+                cur[y][x] = clip(value + rng.gauss(0, sigma_cur))
+                ref[y][x] = clip(value + rng.gauss(0, sigma_ref))
+                history[y][x] = rng.randint(0, 15)
+        frames.append((cur, ref, history))
+    return frames
+
+
+def case_bright():
+    bench = Bench("bright", 13)
+    program(bench, natural_noise_writes(), min_region=48)
+    bench.master.add_wait(frames_done(2))
+    status_reads(bench, "after frames")
+    streams_wait(bench, commit_pending)
+    for frame in bright_frames(bench.rng, 2):
+        bench.add_frame(frame)
+
+    def checks():
+        frames = bench.sim.core.frames_done
+        require(bench, len(frames) == 2, "two frames completed")
+        blended = [value for frame in frames for values, counts in frame.outputs
+                   for value, count in zip(values, counts) if count]
+        upper = sum(1 for value in blended if value >= 2048)
+        lower = sum(1 for value in blended if value < 2048)
+        require(bench, upper >= 1000 and lower >= 1000,
+                "blended outputs on both sides of 2048 (%d at or above, %d below)" % (upper, lower))
+        require(bench, max(blended) == 4095 and min(blended) == 0,
+                "blended outputs reach 0 and 4095")
+    bench.checks = checks
+    return bench
+
+
 def describe_offsets(offsets):
     runs = []
     for offset in offsets:
@@ -1591,6 +1633,7 @@ CASES = {
     "both_reset": case_both_reset,
     "framing": case_framing,
     "reset_sweep": case_reset_sweep,
+    "bright": case_bright,
 }
 
 
