@@ -134,7 +134,7 @@ cts: $(RESULTS_DIR)/4_cts.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/4_cts_$(mod
 
 # routing
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-GLOBAL_ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb flow/common.tcl flow/global_route.tcl $(SDC_FILE)
+GLOBAL_ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb flow/common.tcl flow/global_route.tcl flow/macro_diodes.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(RESULTS_DIR)/5_1_grt.odb flow/common.tcl flow/route.tcl $(SDC_FILE)
 
 $(STAMP_DIR)/global_route: $(RESULTS_DIR)/4_cts.odb FORCE
@@ -166,7 +166,7 @@ $(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route
 # ring crossing left setup 0.609 ns short, which the third round repairs.
 define eco_round
 $(STAMP_DIR)/eco_$(2): $(RESULTS_DIR)/$(1).odb FORCE
-	$$(call stamp,$(RESULTS_DIR)/$(1).odb flow/common.tcl flow/clock_lead.tcl flow/$(3).tcl $(SDC_FILE),ROUTE_SETTINGS)
+	$$(call stamp,$(RESULTS_DIR)/$(1).odb flow/common.tcl flow/clock_lead.tcl flow/$(3).tcl flow/macro_diodes.tcl $(SDC_FILE),ROUTE_SETTINGS)
 
 $(RESULTS_DIR)/$(2).odb: $(STAMP_DIR)/eco_$(2)
 	@mkdir -p $(LOG_DIR)
@@ -427,6 +427,15 @@ clock-corners:
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN) --out $(POWER_RUN)/power_breakdown.tsv
 	column -t -s$$'\t' $(POWER_RUN)/power_breakdown.tsv
+
+# the strict antenna deck on both revisions' GDS (scripts/antenna_strict.sh);
+# signoff.sh runs it too, beside the sign-off command
+ANTENNA_THREADS ?= 2
+.PHONY: antenna
+antenna: route eco-route
+	bash scripts/antenna_strict.sh $(BUILD_DIR)/flow/6_final.gds $(BUILD_DIR)/flow/6_final.odb $(BUILD_DIR)/antenna_base $(ANTENNA_THREADS) & \
+	bash scripts/antenna_strict.sh $(BUILD_DIR)/flow_revb/6_final.gds $(BUILD_DIR)/flow_revb/6_final.odb $(BUILD_DIR)/antenna_revb $(ANTENNA_THREADS); \
+	revb=$$?; wait $$!; base=$$?; test $$base = 0 -a $$revb = 0
 
 # integration
 .PHONY: ci

@@ -73,6 +73,23 @@ final_netlist() {
     openroad -no_init -exit "$out/netlist_$revision.tcl"
 }
 
+# the strict antenna deck on the GDS (scripts/antenna_strict.sh), which the
+# sign-off command does not run; it takes about half an hour, so it runs
+# beside the sign-off command and is collected at the end
+case $revision in
+base) gds=$build/flow/6_final.gds ;;
+revb) gds=$build/flow_revb/6_final.gds ;;
+esac
+bash scripts/antenna_strict.sh "$gds" "$database" "$build/antenna_$revision" "${ANTENNA_THREADS:-2}" \
+    > "$out/antenna_run_$revision.log" 2>&1 &
+antenna_pid=$!
+antenna_result() {
+    local status=0
+    wait "$antenna_pid" || status=$?
+    cat "$out/antenna_run_$revision.log"
+    return $status
+}
+
 # the sign-off command, every check; SIGNOFF_RECORD=1 renews the
 # configuration's rows of runs/signoff.csv
 record=()
@@ -102,6 +119,9 @@ fi
 
 # utilization, aspect ratio, pin sides and order, macro orientation, routing layers and chains
 run_check floorplan openroad -no_init -exit -python scripts/check_floorplan.py "$database"
+
+# antennas by the strict deck, started above
+run_check antenna antenna_result
 
 # revision B's change budget: cells added, moved and resized on the base
 if [ "$revision" = revb ]; then
