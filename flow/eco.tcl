@@ -153,6 +153,12 @@ repair_design -slew_margin 30 -cap_margin 25
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 
+# a diode for each macro input or macro-driven gate that a buffer added above
+# put on a new net (flow/macro_diodes.tcl)
+source $::env(FLOW_DIR)/macro_diodes.tcl
+puts "[place_macro_diodes] antenna diodes added at the macros' pins and sinks"
+global_connect
+
 # legalization of the new cells
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move and fewer nets lose their wires (1,015 against 2,138 nets in the

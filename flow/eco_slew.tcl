@@ -209,6 +209,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 0 }
 }
 
+# a diode for each macro input or macro-driven gate that a buffer added above
+# put on a new net (flow/macro_diodes.tcl)
+source $::env(FLOW_DIR)/macro_diodes.tcl
+puts "[place_macro_diodes] antenna diodes added at the macros' pins and sinks"
+global_connect
+
 # legalization of the new and resized cells only
 proc legalize_new_cells {before} {
   set locked {}

@@ -37,6 +37,9 @@ repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+source $::env(FLOW_DIR)/macro_diodes.tcl
+puts "[place_macro_diodes] antenna diodes placed at the macros' pins and sinks"
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
