@@ -71,8 +71,7 @@
       "+case=ring_reset",
       "+case=both_reset",
       "+case=framing",
-      "+case=reset_sweep",
-      "+case=bright"
+      "+case=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

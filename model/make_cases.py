@@ -356,6 +356,24 @@ def natural_frames(rng, count, sigma_cur=8.0, sigma_ref=4.0, objects=MOVING_OBJE
     return frames
 
 
+def bright_frames(rng, count, sigma_cur=6.0, sigma_ref=3.0):
+    # a still scene on a ramp over the whole 12-bit range, so that blended
+    # outputs reach the upper half (bit 11) and the ends 0 and 4095
+    frames = []
+    for _ in range(count):
+        cur = [[0] * WIDTH for _ in range(HEIGHT)]
+        ref = [[0] * WIDTH for _ in range(HEIGHT)]
+        history = [[0] * WIDTH for _ in range(HEIGHT)]
+        for y in range(HEIGHT):
+            for x in range(WIDTH):
+                value = (32 * x + 9 * y) % 4160 - 32
+                cur[y][x] = clip(value + rng.gauss(0, sigma_cur))
+                ref[y][x] = clip(value + rng.gauss(0, sigma_ref))
+                history[y][x] = rng.randint(0, 15)
+        frames.append((cur, ref, history))
+    return frames
+
+
 def tiled_rows(rng, width, rows, sigma_cur=8.0, sigma_ref=4.0):
     cur = [[0] * width for _ in range(rows)]
     ref = [[0] * width for _ in range(rows)]
@@ -728,15 +746,28 @@ def case_stalls():
     for _ in range(4):
         bench.master.add_gap(400)
         status_reads(bench, "during frames")
-    bench.master.add_wait(frames_done(3))
+    bench.master.add_wait(frames_done(4))
     status_reads(bench, "after frames")
     streams_wait(bench, commit_pending)
     for frame in natural_frames(bench.rng, 3, first=2):
         bench.add_frame(frame)
+    # a still frame over the whole range: the natural frames blend only
+    # values under 2048, since their bright objects move
+    for frame in bright_frames(bench.rng, 1):
+        bench.add_frame(frame)
 
     def checks():
         frames = bench.sim.core.frames_done
-        require(bench, len(frames) == 3, "three frames completed under random stalls")
+        require(bench, len(frames) == 4, "four frames completed under random stalls")
+        blended = [value for values, counts in frames[3].outputs
+                   for value, count in zip(values, counts) if count]
+        upper = sum(1 for value in blended if value >= 2048)
+        lower = sum(1 for value in blended if value < 2048)
+        require(bench, upper >= 1000 and lower >= 1000,
+                "the still frame blends outputs on both sides of 2048 (%d at or above, %d below)"
+                % (upper, lower))
+        require(bench, max(blended) == 4095 and min(blended) == 0,
+                "the still frame blends outputs of 0 and 4095")
     bench.checks = checks
     return bench
 
@@ -1568,48 +1599,6 @@ def case_reset_sweep():
     return bench
 
 
-def bright_frames(rng, count, sigma_cur=6.0, sigma_ref=3.0):
-    # a still scene on a ramp over the whole 12-bit range, so that blended
-    # outputs reach the upper half (bit 11) and the ends 0 and 4095
-    frames = []
-    for _ in range(count):
-        cur = [[0] * WIDTH for _ in range(HEIGHT)]
-        ref = [[0] * WIDTH for _ in range(HEIGHT)]
-        history = [[0] * WIDTH for _ in range(HEIGHT)]
-        for y in range(HEIGHT):
-            for x in range(WIDTH):
-                value = (32 * x + 9 * y) % 4160 - 32
-                cur[y][x] = clip(value + rng.gauss(0, sigma_cur))
-                ref[y][x] = clip(value + rng.gauss(0, sigma_ref))
-                history[y][x] = rng.randint(0, 15)
-        frames.append((cur, ref, history))
-    return frames
-
-
-def case_bright():
-    bench = Bench("bright", 13)
-    program(bench, natural_noise_writes(), min_region=48)
-    bench.master.add_wait(frames_done(2))
-    status_reads(bench, "after frames")
-    streams_wait(bench, commit_pending)
-    for frame in bright_frames(bench.rng, 2):
-        bench.add_frame(frame)
-
-    def checks():
-        frames = bench.sim.core.frames_done
-        require(bench, len(frames) == 2, "two frames completed")
-        blended = [value for frame in frames for values, counts in frame.outputs
-                   for value, count in zip(values, counts) if count]
-        upper = sum(1 for value in blended if value >= 2048)
-        lower = sum(1 for value in blended if value < 2048)
-        require(bench, upper >= 1000 and lower >= 1000,
-                "blended outputs on both sides of 2048 (%d at or above, %d below)" % (upper, lower))
-        require(bench, max(blended) == 4095 and min(blended) == 0,
-                "blended outputs reach 0 and 4095")
-    bench.checks = checks
-    return bench
-
-
 def describe_offsets(offsets):
     runs = []
     for offset in offsets:
@@ -1633,7 +1622,6 @@ CASES = {
     "both_reset": case_both_reset,
     "framing": case_framing,
     "reset_sweep": case_reset_sweep,
-    "bright": case_bright,
 }
 
 
