@@ -159,6 +159,12 @@ source $::env(FLOW_DIR)/macro_diodes.tcl
 puts "[place_macro_diodes] antenna diodes added at the macros' pins and sinks"
 global_connect
 
+# The clock nets are free again once the repair is done, so that the
+# antenna repair below can put diodes on them.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 0 }
+}
+
 # legalization of the new cells
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move and fewer nets lose their wires (1,015 against 2,138 nets in the
