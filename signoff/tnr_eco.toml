@@ -20,7 +20,7 @@ gds = "build/flow_revb/$final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement", "netlist"]
-except = ["spare_4_o21ai_1", "spare_4_and2_1", "u_labeler._6963_"]
+except = ["spare_0_o21ai_1", "spare_0_and2_1", "u_labeler._6963_"]
 reason = "revision B's seed term: the two spare gates leave their tie cell for both keep terms, loop_masked and the old a22oi term, and the issue_seed hold mux takes their output on A2; the gates are moved beside the hold mux when their group lies over 1,000 um of new wire from it"
 
 # change budget of the ECO: the specification's 250 cells added or moved;
