@@ -564,9 +564,15 @@ behind its outputs, and a long chip net into an input can break the
 antenna rule in the chip's GDS while the check on the abstract passes.
 At the chip, put an ``sg13g2_antennanp`` beside each of the block's
 input pins and beside each gate that the block's outputs drive before
-global routing, and check the chip's GDS with the kit's antenna deck, which
-sees the joined nets. Neither was done here, since the block has no chip
-around it.
+global routing, and check the chip's GDS with a deck that sees the joined
+nets and counts a diode or driver only from the metal that joins it: the
+kit's ``antenna.drc`` counts a diode that only a higher metal joins, and
+``scripts/antenna_strict.sh`` generates the strict copy from it. Neither
+was done here, since the block has no chip around it. Inside the block the
+same holds at the SRAMs, whose abstracts carry a pin's gate area but whose
+own pin wire takes up to a third of the ratio limit: ``flow/macro_diodes.tcl``
+puts a diode beside each SRAM input and each gate an SRAM output drives,
+and ``make signoff`` runs the strict deck on both revisions' GDS.
 
 Revision B
 ----------

@@ -551,3 +551,18 @@ macros.
        sign-off failed hold at ``scan_in[5]`` (-0.088 ns) and a macro load
        (64.98 fF), which the ECO scripts had misread; 45.319 mW, register
        mean 2.966 ns at slow, port skew 0.361 ns (``runs/release_111_init.rst``)
+   * - ``antenna_diodes``
+     - ``83030f6``
+     - both revisions routed and signed off in the working checkout at ten
+       threads, rebuilt from global route with the SRAM antenna diodes,
+       ``SIGNOFF_RECORD=1``; not a clean-clone run, no ``--release``
+     - +0.351 (sign-off, func and shift, slow)
+     - 0
+     - +0.052 at fast
+     - 0
+     - 0
+     - both revisions SIGNOFF PASS (29 and 30 passed), 45.424 mW, port skew
+       0.337 ns; the strict antenna deck failed the previous layout's
+       revision B (5 SRAM address nets, up to 256.5 against 200); the own
+       antenna check failed on a relative report path and was rerun by hand
+       (``runs/antenna_diodes.rst``)

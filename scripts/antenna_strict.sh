@@ -15,9 +15,10 @@
 # missing or unreadable report.
 set -euo pipefail
 cd "$(dirname "$0")/.."
-gds=$1
-odb=$2
-out=$3
+# klayout resolves a relative report path from the GDS's folder
+gds=$(realpath -m "$1")
+odb=$(realpath -m "$2")
+out=$(realpath -m "$3")
 threads=${4:-4}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || { echo "ANTENNA FAIL: no GDS $gds"; exit 1; }
@@ -35,6 +36,11 @@ done
 
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell=tnr -rd report="$out/antenna.lyrdb" \
     -rd threads="$threads" > "$out/klayout.log" 2>&1 || { tail -5 "$out/klayout.log"; echo "ANTENNA FAIL: klayout stopped"; exit 1; }
+if grep -q "ERROR" "$out/klayout.log" || [ ! -s "$out/antenna.lyrdb" ]; then
+    grep -m 3 "ERROR" "$out/klayout.log"
+    echo "ANTENNA FAIL: klayout reported an error or wrote no report"
+    exit 1
+fi
 python3 scripts/antenna_markers.py "$out/antenna.lyrdb" > "$out/markers.txt"
 openroad -no_init -exit -threads 1 <(cat <<TCL
 read_db $odb

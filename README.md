@@ -11,12 +11,45 @@ one flat block, `tnr`, in IHP SG13G2 with fourteen SRAM macros.
 
 ![routed layout by unit](runs/layout_units.png)
 
-The picture is release 1.1.1's routed base (run `release_111_init`), drawn
+The picture is the routed base of run `antenna_diodes`, drawn
 from its database by `scripts/layout_units_png.py`: SRAMs in grey with their
 pin edge, standard cells coloured by unit (streams orange, line buffers blue,
 motion and noise model green, filter violet, labeler red, resolve yellow,
 register file teal, frame control and resets dark grey, clock tree black),
 the clock trunk in red and the macro branch in blue.
+
+SRAM antenna diodes (run `antenna_diodes`)
+-------------------------------------------
+
+The layout now has an `sg13g2_antennanp` beside each SRAM input pin and
+beside each gate that an SRAM output drives (`flow/macro_diodes.tcl`,
+placed at global route and again in the repair rounds for nets that their
+buffers changed), and `make signoff` runs a strict copy of the kit's
+antenna deck on both revisions' GDS (`scripts/antenna_strict.sh`; `make
+antenna` alone). The strict deck counts a diode or driver only from the
+metal that joins it; the sign-off command does not run it, and the kit's
+deck counts a diode that only a higher metal joins. On revision B's GDS of
+`85c5269` it fails: 5 SRAM address nets over the limit of 200, highest
+256.5 on `lb_ref_2` (`runs/antenna_diodes.rst`).
+
+Run `antenna_diodes` (commits `b23e011`, `83030f6` and `d9b248d`'s RTL, the
+working checkout at ten threads, rebuilt from global route; not a
+clean-clone release run): `SIGNOFF PASS tnr: 29 passed` and `SIGNOFF PASS
+tnr_eco: 30 passed`, power 45.42 mW, setup +0.351 ns, hold +0.052 ns at
+fast, port-register skew 0.337 ns, utilization 52.94%, IR drop 0.207%, DRC
+0, revision B `eco_cells` 0; the rows in `runs/signoff.csv` are this run's.
+The strict deck's result on this layout: STRICT_README. `--release` was not
+run on it.
+
+The stalls case now ends with a still frame on a ramp over the whole
+12-bit range, so blended outputs reach 2048 and above (none did in any
+case before): the filter with `rounded[lane][18:8]` for `[19:8]` fails it
+and passed every case before. The bench has at most 12 runs, so the frame
+went into an existing case.
+
+The figures of the Release 1.1.1 section and of the targets table below
+are those of `release_111_init` (commit `47caea9`), the layout before the
+diodes.
 
 Release 1.1.1
 -------------
@@ -357,6 +390,8 @@ and was seen to fail with a revision missing and with one failed check.
 
 Open:
 
+- The strict antenna deck on a clean-clone release build with the SRAM
+  diodes, and `--release` on it; the derivative has no SRAM diodes yet.
 - The register mean at slow meets the 3 ns aim by 0.034 ns by the sign-off
   command (2.966 ns) and by 0.142 ns in the flow's report (2.858 ns). The
   sign-off command's note says that the kit's extraction rules are nominal
@@ -420,6 +455,7 @@ Use
 | `scripts/line_memory_toggles.sh [OUTDIR]` | the derivative's workload case in Verilator with `scripts/din_count.sv` bound into `tnr_sram_1p`: each single-port memory's write-data toggles and writes (a measurement, `runs/sp_din.rst`); fails unless the case passes and all eight line memories report |
 | `make eco-bench` | builds revision B in `build/eco/src` from the sources and `eco/*.patch`, regenerates its cases with the patched generator, writes `build/eco/design.json` (the copy's paths named from the project's root, which `signoff/tnr_eco.toml` reads) and runs its twelve bench runs on the patched RTL. `scripts/eco_bench.sh --base-rtl CASE...` runs the patched bench with the base RTL on the named cases; `FIRST:SECOND` runs two cases in turn in one run |
 | `make eco-synth` | synthesizes the patched copy (`make eco-source` builds it alone) into `build/eco/orfs`, the netlist that revision B's equivalence proof compares with |
+| `make antenna` | the strict antenna deck (`scripts/antenna_strict.sh`) on both revisions' GDS, about 15 to 25 minutes; `make signoff` runs it beside the sign-off command |
 | `make eco-route` | revision B in metal on the routed base `build/flow/6_final.odb` (`ECO_BASE=` names another): `flow/eco_revb.tcl` wires spare gates into the `issue_seed` cone and reroutes the touched nets, `scripts/eco_count.py` fails above 250 cells added, moved or resized, and again unless the changed cells, antenna diodes included, are the `[frozen]` except list of `signoff/tnr_eco.toml` (written to `build/flow_revb/eco_cells.txt`), and the result and its GDS go to `build/flow_revb`. `make eco-timing` times the changed cone on the sign-off extraction; `signoff run signoff/tnr_eco.toml` judges the result |
 | `make four-state` | the four-state Icarus check of the synthesized netlist |
 | `make scan-flush` | the scan flush through every chain of the placed netlist |
