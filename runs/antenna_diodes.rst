@@ -83,4 +83,18 @@ run by hand on copies of both GDS and databases (see below).
 Strict deck on this layout
 --------------------------
 
-STRICT_RESULT
+``scripts/antenna_strict.sh`` at ``d3b3508`` on copies of both revisions'
+GDS and databases, four threads each, side by side, about 25 minutes::
+
+  strict antenna deck: 10 markers
+    Ant.b_Metal3 2, Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2,
+    Ant.b_TopMetal2 2
+  2 gates marked, both inside u_resolve/label_map_1/g_1024x64.u_macro,
+  nearest input pin A_BIST_ADDR[5] (net2811, a guess), highest ratio
+  251.7, first over on Metal3
+  ANTENNA FAIL
+
+The same on revision B. Four of the five nets of the previous layout are
+clean, and the 256.5 net too; one net is left over the limit. It was not
+examined further in this run: whether its diode joins above Metal3, or
+the marked gate belongs to another pin than the nearest one, is open.

@@ -38,7 +38,11 @@ clean-clone release run): `SIGNOFF PASS tnr: 29 passed` and `SIGNOFF PASS
 tnr_eco: 30 passed`, power 45.42 mW, setup +0.351 ns, hold +0.052 ns at
 fast, port-register skew 0.337 ns, utilization 52.94%, IR drop 0.207%, DRC
 0, revision B `eco_cells` 0; the rows in `runs/signoff.csv` are this run's.
-The strict deck's result on this layout: STRICT_README. `--release` was not
+The strict deck on this layout (run by hand, see the record) fails on both
+revisions: one SRAM input net is left, two gates inside
+`u_resolve/label_map_1` at ratio 251.7 (limit 200), first over on Metal3;
+the nearest pin is `A_BIST_ADDR[5]` (`net2811`), a guess at the net. This is
+open. `--release` was not
 run on it.
 
 The stalls case now ends with a still frame on a ramp over the whole
@@ -390,8 +394,12 @@ and was seen to fail with a revision missing and with one failed check.
 
 Open:
 
-- The strict antenna deck on a clean-clone release build with the SRAM
-  diodes, and `--release` on it; the derivative has no SRAM diodes yet.
+- Antennas by the strict deck (`antenna_diodes`): one SRAM input net still
+  over the limit on both revisions, 251.7 against 200 at two gates inside
+  `u_resolve/label_map_1` (nearest pin `A_BIST_ADDR[5]`, `net2811`), first
+  over on Metal3, so its diode joins above Metal3 or the net is not the
+  one served. Not yet examined. No clean-clone release build and no
+  `--release` with the diodes; the derivative has no SRAM diodes yet.
 - The register mean at slow meets the 3 ns aim by 0.034 ns by the sign-off
   command (2.966 ns) and by 0.142 ns in the flow's report (2.858 ns). The
   sign-off command's note says that the kit's extraction rules are nominal
