@@ -94,7 +94,7 @@ GDS and databases, four threads each, side by side, about 25 minutes::
   251.7, first over on Metal3
   ANTENNA FAIL
 
-The same on revision B. Four of the five nets of the previous layout are
-clean, and the 256.5 net too; one net is left over the limit. It was not
+The same on revision B. All five nets of the previous layout are clean;
+one other net is over the limit. It was not
 examined further in this run: whether its diode joins above Metal3, or
 the marked gate belongs to another pin than the nearest one, is open.
