@@ -135,7 +135,7 @@ cts: $(RESULTS_DIR)/4_cts.odb $(foreach mode,$(MODES),$(REPORTS_DIR)/4_cts_$(mod
 # routing
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 GLOBAL_ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb flow/common.tcl flow/global_route.tcl flow/macro_diodes.tcl $(SDC_FILE)
-ROUTE_INPUTS = $(RESULTS_DIR)/5_1_grt.odb flow/common.tcl flow/route.tcl $(SDC_FILE)
+ROUTE_INPUTS = $(RESULTS_DIR)/5_1_grt.odb flow/common.tcl flow/route.tcl flow/macro_diodes.tcl flow/macro_antennas.tcl $(SDC_FILE)
 
 $(STAMP_DIR)/global_route: $(RESULTS_DIR)/4_cts.odb FORCE
 	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(ROUTE_SETTINGS))
@@ -166,7 +166,7 @@ $(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route
 # ring crossing left setup 0.609 ns short, which the third round repairs.
 define eco_round
 $(STAMP_DIR)/eco_$(2): $(RESULTS_DIR)/$(1).odb FORCE
-	$$(call stamp,$(RESULTS_DIR)/$(1).odb flow/common.tcl flow/clock_lead.tcl flow/$(3).tcl flow/macro_diodes.tcl $(SDC_FILE),ROUTE_SETTINGS)
+	$$(call stamp,$(RESULTS_DIR)/$(1).odb flow/common.tcl flow/clock_lead.tcl flow/$(3).tcl flow/macro_diodes.tcl flow/macro_antennas.tcl $(SDC_FILE),ROUTE_SETTINGS)
 
 $(RESULTS_DIR)/$(2).odb: $(STAMP_DIR)/eco_$(2)
 	@mkdir -p $(LOG_DIR)
@@ -367,7 +367,7 @@ ECO_RESULTS := $(CURDIR)/$(BUILD_DIR)/flow_revb
 ECO_LIMIT := 250
 
 $(STAMP_DIR)/eco_route: $(ECO_BASE) FORCE
-	$(call stamp,$(ECO_BASE) flow/common.tcl flow/eco_revb.tcl scripts/eco_count.py $(SDC_FILE),ROUTE_SETTINGS ECO_LIMIT)
+	$(call stamp,$(ECO_BASE) flow/common.tcl flow/eco_revb.tcl flow/macro_antennas.tcl scripts/eco_count.py $(SDC_FILE),ROUTE_SETTINGS ECO_LIMIT)
 
 $(ECO_RESULTS)/6_final.odb: private RESULTS_DIR := $(ECO_RESULTS)
 $(ECO_RESULTS)/6_final.odb: private REPORTS_DIR := $(ECO_RESULTS)/reports

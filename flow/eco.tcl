@@ -210,6 +210,10 @@ puts "$changed cells added, resized or moved; [dict size $touched] nets rerouted
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
+# strict antenna estimate at the macro inputs (flow/macro_antennas.tcl)
+source $::env(FLOW_DIR)/macro_antennas.tcl
+puts "[macro_antenna_guard $::env(REPORTS_DIR)/6_eco_macro_antennas_$::env(ECO_OUTPUT).txt] macro input pins left over the antenna guard limit"
+
 # antennas of the rerouted nets
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_$round.txt] == 0} break

@@ -259,6 +259,11 @@ for {set round 1} {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenn
 check_placement -verbose
 puts "[llength [new_cells $before]] cells added besides fill"
 
+# strict antenna estimate at the macro inputs (flow/macro_antennas.tcl),
+# reported only: a repair here would add cells to the change
+source $::env(FLOW_DIR)/macro_antennas.tcl
+puts "[macro_antenna_guard $::env(REPORTS_DIR)/6_eco_macro_antennas.txt 0] macro input pins over the antenna guard limit"
+
 # clock tree, macros and placement
 # The change moves no cell but the spare gates above and reroutes no clock
 # net; fill alone may go where a diode or a moved gate went in.

@@ -18,6 +18,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 write_stage 5_2_route
 
+# strict antenna estimate at the macro inputs (flow/macro_antennas.tcl)
+source $::env(FLOW_DIR)/macro_diodes.tcl
+source $::env(FLOW_DIR)/macro_antennas.tcl
+puts "[macro_antenna_guard $::env(REPORTS_DIR)/5_macro_antennas.txt] macro input pins left over the antenna guard limit"
+
 # antennas
 # Each repair round reruns the router on the nets it touched.
 for {set round 1} {$round <= 3} {incr round} {
