@@ -569,10 +569,15 @@ nets and counts a diode or driver only from the metal that joins it: the
 kit's ``antenna.drc`` counts a diode that only a higher metal joins, and
 ``scripts/antenna_strict.sh`` generates the strict copy from it. Neither
 was done here, since the block has no chip around it. Inside the block the
-same holds at the SRAMs, whose abstracts carry a pin's gate area but whose
-own pin wire takes up to a third of the ratio limit: ``flow/macro_diodes.tcl``
-puts a diode beside each SRAM input and each gate an SRAM output drives,
-and ``make signoff`` runs the strict deck on both revisions' GDS.
+same holds at the SRAMs, whose LEFs carry a pin's gate area but whose
+own pin wire, up to 85 of the ratio limit of 200, ``check_antennas`` does
+not count: ``flow/macro_diodes.tcl`` puts a diode beside each SRAM input
+and each gate an SRAM output drives; after each detailed route
+``flow/macro_antennas.tcl`` adds that pin wire to ``check_antennas``'
+ratios of the layers that no diffusion joins, and at 180 or more puts
+diodes beside the net's standard-cell inputs and reroutes it; and ``make
+signoff`` runs the strict deck on both revisions' GDS (0 markers in run
+``release_antenna``).
 
 Revision B
 ----------

@@ -566,3 +566,18 @@ macros.
        revision B (5 SRAM address nets, up to 256.5 against 200); the own
        antenna check failed on a relative report path and was rerun by hand
        (``runs/antenna_diodes.rst``)
+   * - ``release_antenna``
+     - ``f68543d``
+     - both revisions from an empty ``build/`` in a clean checkout at ten
+       threads, with the strict antenna estimate at the SRAM inputs after
+       each detailed route, ``SIGNOFF_RECORD=1``, views, the sign-off
+       command and the own checks, then ``signoff run --release`` on both
+     - +0.355 (sign-off, func and shift, slow)
+     - 0
+     - +0.048 at fast
+     - 0
+     - 0 (862 rules)
+     - both revisions SIGNOFF PASS (29 and 30 passed); the estimate found
+       ``u_resolve/net19206`` at 250.5 after detailed routing and one diode
+       took it under 112.8; strict antenna deck 0 markers on both GDS;
+       45.429 mW, port skew 0.336 ns. ``--release``: 30 and 31 passed, ``lock`` and ``record`` among them. (``runs/release_antenna.rst``)

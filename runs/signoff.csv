@@ -1,33 +1,33 @@
 name,figure,value
 tnr,bench_line_pixels_per_cycle,2
-tnr,cell_area_um2,917049
+tnr,cell_area_um2,916905
 tnr,core_area_um2,8.36881e+06
 tnr,die_area_um2,8.50362e+06
-tnr,excepted_endpoints,18802
+tnr,excepted_endpoints,18800
 tnr,exceptions,8
-tnr,hold_slack_ns,0.052202
+tnr,hold_slack_ns,0.048039
 tnr,max_delays_ns,9.52
 tnr,period_ns,9.52
-tnr,power_mw,45.4238
-tnr,setup_slack_ns,0.35068
+tnr,power_mw,45.4286
+tnr,setup_slack_ns,0.355422
 tnr,synth_cells,32562
-tnr,timed_endpoints,41969
-tnr,wire_length_um,3.84628e+06
+tnr,timed_endpoints,41968
+tnr,wire_length_um,3.84653e+06
 tnr_eco,bench_line_pixels_per_cycle,2
-tnr_eco,cell_area_um2,917049
+tnr_eco,cell_area_um2,916905
 tnr_eco,core_area_um2,8.36881e+06
 tnr_eco,die_area_um2,8.50362e+06
 tnr_eco,eco_cells,0
-tnr_eco,excepted_endpoints,18802
+tnr_eco,excepted_endpoints,18800
 tnr_eco,exceptions,8
-tnr_eco,hold_slack_ns,0.052202
+tnr_eco,hold_slack_ns,0.048039
 tnr_eco,max_delays_ns,9.52
 tnr_eco,period_ns,9.52
-tnr_eco,power_mw,45.4248
-tnr_eco,setup_slack_ns,0.35068
+tnr_eco,power_mw,45.4297
+tnr_eco,setup_slack_ns,0.355422
 tnr_eco,synth_cells,32961
-tnr_eco,timed_endpoints,41969
-tnr_eco,wire_length_um,3.84774e+06
+tnr_eco,timed_endpoints,41968
+tnr_eco,wire_length_um,3.84798e+06
 tnr_sp,bench_line_pixels_per_cycle,2
 tnr_sp,cell_area_um2,880051
 tnr_sp,core_area_um2,6.56328e+06

@@ -18,32 +18,42 @@ motion and noise model green, filter violet, labeler red, resolve yellow,
 register file teal, frame control and resets dark grey, clock tree black),
 the clock trunk in red and the macro branch in blue.
 
-SRAM antenna diodes (run `antenna_diodes`)
--------------------------------------------
+SRAM antennas (run `release_antenna`)
+------------------------------------
 
-The layout now has an `sg13g2_antennanp` beside each SRAM input pin and
-beside each gate that an SRAM output drives (`flow/macro_diodes.tcl`,
-placed at global route and again in the repair rounds for nets that their
-buffers changed), and `make signoff` runs a strict copy of the kit's
-antenna deck on both revisions' GDS (`scripts/antenna_strict.sh`; `make
-antenna` alone). The strict deck counts a diode or driver only from the
-metal that joins it; the sign-off command does not run it, and the kit's
-deck counts a diode that only a higher metal joins. On revision B's GDS of
-`85c5269` it fails: 5 SRAM address nets over the limit of 200, highest
-256.5 on `lb_ref_2` (`runs/antenna_diodes.rst`).
+The layout has an `sg13g2_antennanp` beside each SRAM input pin and beside
+each gate that an SRAM output drives (`flow/macro_diodes.tcl`, placed at
+global route and again in the repair rounds for nets that their buffers
+changed). After each detailed route, `flow/macro_antennas.tcl` estimates
+the antenna ratio at every SRAM input as the kit's rule counts it on the
+GDS: `check_antennas`' partial ratios of the metal layers that no driver or
+diode joins, plus the SRAM's own pin wire over its gate area from the SRAM
+LEF, which `check_antennas` leaves out. A net at 180 or more gets a diode
+beside each of its standard-cell inputs and is rerouted. `make signoff`
+runs a strict copy of the kit's antenna deck on both revisions' GDS
+(`scripts/antenna_strict.sh`; `make antenna` alone), which counts a diode
+or driver only from the metal that joins it; the sign-off command does not
+run it, and the kit's own deck counts a diode that only a higher metal
+joins.
 
-Run `antenna_diodes` (commits `b23e011`, `83030f6` and `d9b248d`'s RTL, the
-working checkout at ten threads, rebuilt from global route; not a
-clean-clone release run): `SIGNOFF PASS tnr: 29 passed` and `SIGNOFF PASS
-tnr_eco: 30 passed`, power 45.42 mW, setup +0.351 ns, hold +0.052 ns at
-fast, port-register skew 0.337 ns, utilization 52.94%, IR drop 0.207%, DRC
-0, revision B `eco_cells` 0; the rows in `runs/signoff.csv` are this run's.
-The strict deck on this layout (run by hand, see the record) fails on both
-revisions: one SRAM input net is left, two gates inside
-`u_resolve/label_map_1` at ratio 251.7 (limit 200), first over on Metal3;
-the nearest pin is `A_BIST_ADDR[5]` (`net2811`), a guess at the net. This is
-open. `--release` was not
-run on it.
+Run `release_antenna` (`runs/release_antenna.rst`): a clean clone of
+`f68543d` with an empty `build/` and the locked limits beside it, ten
+threads, `make -j3 eco-route NUM_CORES=10`, then `make -j3 signoff
+NUM_CORES=10 SIGNOFF_JOBS=7 SIGNOFF_RECORD=1`, then `signoff run --release`
+on each configuration. `SIGNOFF PASS tnr: 29 passed` and `SIGNOFF PASS
+tnr_eco: 30 passed`; own checks 6 of 6 and 7 of 7; the strict deck finds 0
+markers on both revisions' GDS. The estimate read 250.5 after detailed
+routing on `u_resolve/net19206` (`label_map_1` `A_ADDR[5]`, whose Metal3
+run reaches a buffer in `label_map_0` before its driver and diode join
+through Metal4), the net that the strict deck had marked at 251.7 on run
+`antenna_diodes`; one diode beside that buffer took it below 112.8, the
+highest left at every later stage. Power 45.43 mW, setup +0.355 ns, hold
++0.048 ns at fast, port-register skew 0.336 ns, utilization 52.94%, IR drop
+0.207%, DRC 0, revision B `eco_cells` 0; the rows in `runs/signoff.csv` are
+this run's. `signoff run --release` (18 minutes, both side by side): `SIGNOFF PASS
+tnr: 30 passed` and `SIGNOFF PASS tnr_eco: 31 passed`, `lock` and `record`
+among them; `--release` leaves out the kit's extra DRC rules on a block of
+this size, which the plain runs checked (862 rules, no violation).
 
 The stalls case now ends with a still frame on a ramp over the whole
 12-bit range, so blended outputs reach 2048 and above (none did in any
@@ -51,9 +61,9 @@ case before): the filter with `rounded[lane][18:8]` for `[19:8]` fails it
 and passed every case before. The bench has at most 12 runs, so the frame
 went into an existing case.
 
-The figures of the Release 1.1.1 section and of the targets table below
-are those of `release_111_init` (commit `47caea9`), the layout before the
-diodes.
+The figures of the Release 1.1.1 section below are those of
+`release_111_init` (commit `47caea9`), the layout before the diodes; the
+targets table gives `release_antenna`'s beside release 1.1's.
 
 Release 1.1.1
 -------------
@@ -271,9 +281,9 @@ the source says otherwise. Figures that rest on the kit's SRAM views
 (abstract LEF, Liberty models, black boxes in LVS) are estimates for the
 macros' insides.
 
-| Target | Specification | Release 1.1 (`release_11`, revision A) | Release 1.1.1 (`release_111_init`, revision A) | Source |
+| Target | Specification | Release 1.1 (`release_11`, revision A) | Release 1.1.1 with SRAM diodes (`release_antenna`, revision A) | Source |
 |---|---|---|---|---|
-| Power on the workload | 47.6 mW or less (10% under release 1.0's 52.94), at typical, mode `func`, whole workload (estimate) | 45.36 mW, clock network 11.88 | 45.32 mW, clock network 11.97 | `signoff` power, goals |
+| Power on the workload | 47.6 mW or less (10% under release 1.0's 52.94), at typical, mode `func`, whole workload (estimate) | 45.36 mW, clock network 11.88 | 45.43 mW, clock network 12.05 | `signoff` power, goals |
 | Workload length | 308,476.56 ns | 308,476.56 ns | 308,476.56 ns | `signoff` power, goals |
 | Line rate | 2 pixels per cycle | 2.00 | 2.00 | `signoff` bench |
 | Bench against model | cycle for cycle, every run | 12 of 12 runs on RTL and both netlists | 12 of 12 | `signoff` bench, gatesim |
@@ -281,19 +291,19 @@ macros' insides.
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (6 survivors argued in `runs/mutants_second.rst`) | 90% and 85%, the same six survivors | `signoff` mutants |
 | Logic cells | about 31,000 | 32,654 synthesized (30,833 counted by `size`) | 32,562 synthesized (30,750 counted by `size`), 7,586 registers | `signoff` size |
 | Equivalence, crossings, structure | proved, listed, clean | pass | pass (7,586 registers, 98 outputs, 4,204 macro inputs) | `signoff` equiv, rtl, crossings, structure |
-| Core clock, setup | 9.52 ns, slow corner, 5% OCV | worst +0.269 ns (func and shift, slow); TNS 0 | worst +0.203 ns (func, slow), +0.227 ns (shift); TNS 0 | `signoff` slack |
-| Hold | met at every corner | worst +0.005 ns at fast (func and shift) | worst +0.050 ns at fast, +0.078 ns at slow, +0.090 ns at typical | `signoff` slack |
-| Clock-pin slew | 150 ps at typical | 116.1 ps, no pin over | 118.7 ps, no pin over | `signoff` clocks |
-| Port registers | within 0.5 ns of the mean arrival | 0.395 / 0.210 / 0.121 ns at slow / typical / fast | 0.361 / 0.228 / 0.150 ns (366 registers) | `signoff` clocks |
-| Register clock mean | under 3 ns at slow (aim) | 3.076 ns (aim not met); 2.974 ns in the flow's report | 2.966 / 1.882 / 1.271 ns at slow / typical / fast; 2.858 ns at slow in the flow's report | `signoff` clocks; `build/flow/reports/6_final_func.txt` |
-| Register latency spread | reported | 1.263 / 0.871 / 0.621 ns | 0.996 / 0.699 / 0.507 ns | `build/flow/reports/6_final_func.txt` |
-| Macro clock lead | 1.1 to 1.6 ns at slow (plan) | 1.525 ns (0.912 / 0.569 at typical / fast) | 1.409 ns (0.859 / 0.551 at typical / fast) | `build/flow/reports/6_final_func.txt`; `make clock-corners` for typical and fast |
+| Core clock, setup | 9.52 ns, slow corner, 5% OCV | worst +0.269 ns (func and shift, slow); TNS 0 | worst +0.355 ns (func and shift, slow); TNS 0 | `signoff` slack |
+| Hold | met at every corner | worst +0.005 ns at fast (func and shift) | worst +0.048 ns at fast, +0.070 ns at slow, +0.072 ns at typical | `signoff` slack |
+| Clock-pin slew | 150 ps at typical | 116.1 ps, no pin over | 136.4 ps, no pin over | `signoff` clocks |
+| Port registers | within 0.5 ns of the mean arrival | 0.395 / 0.210 / 0.121 ns at slow / typical / fast | 0.336 / 0.210 / 0.149 ns (366 registers) | `signoff` clocks |
+| Register clock mean | under 3 ns at slow (aim) | 3.076 ns (aim not met); 2.974 ns in the flow's report | 2.966 / 1.888 / 1.279 ns at slow / typical / fast; 2.858 ns at slow in the flow's report | `signoff` clocks; `build/flow/reports/6_final_func.txt` |
+| Register latency spread | reported | 1.263 / 0.871 / 0.621 ns | 1.032 / 0.694 / 0.521 ns | `build/flow/reports/6_final_func.txt` |
+| Macro clock lead | 1.1 to 1.6 ns at slow (plan) | 1.525 ns (0.912 / 0.569 at typical / fast) | 1.249 ns at slow (`make clock-corners` not run) | `build/flow/reports/6_final_func.txt`; `make clock-corners` for typical and fast |
 | Clock tree cells | reported | 2,802 cells, 0.0510 mm2 | 2,788 cells, 0.0513 mm2 | `build/flow/reports/6_final_func.txt` |
-| Electrical | Liberty and SDC limits | no miss; worst data slew 0.542 ns at slow | no miss; worst data slew 0.491 ns at slow (`region_stats` `B_ADDR[0]`, limit 0.595), worst load 55.66 fF (`lb_ref_0` `B_DOUT[29]`, limit 64) | `signoff` electrical |
-| Utilization | 53 +- 2% | 52.61% (sign-off), 52.59% (`check_floorplan.py`) | 52.62% (sign-off), 52.60% (`check_floorplan.py`) | `signoff` placement |
+| Electrical | Liberty and SDC limits | no miss; worst data slew 0.542 ns at slow | no miss; worst data slew 0.548 ns at slow (`label_map_0` `A_DIN[39]`, limit 0.595), worst load 55.18 fF (`lb_ref_0` `B_DOUT[31]`, limit 64) | `signoff` electrical |
+| Utilization | 53 +- 2% | 52.61% (sign-off), 52.59% (`check_floorplan.py`) | 52.94% (sign-off), 52.62% (`check_floorplan.py`, at placement) | `signoff` placement |
 | Aspect ratio | 1.4:1, long edge south | 1.400 | 1.400 | `signoff` placement |
-| Routing, antennas | clean | no violation, no global-route overflow | no violation, no global-route overflow | `signoff` routing, antenna |
-| Static IR drop | 3% per rail | 0.197% VDD, 0.208% VSS | 0.206% VDD, 0.203% VSS | `signoff` ir, power |
+| Routing, antennas | clean | no violation, no global-route overflow | no violation, no global-route overflow; strict antenna deck 0 markers on both revisions | `signoff` routing, antenna |
+| Static IR drop | 3% per rail | 0.197% VDD, 0.208% VSS | 0.207% VDD, 0.203% VSS | `signoff` ir, power |
 | DRC, LVS | clean, no waiver | no violation (862 rules); LVS match (SRAMs as black boxes) | no violation (862 rules); LVS match (SRAMs as black boxes) | `signoff` drc, lvs |
 | Scan flush, four-state, floorplan | every chain, no unknown control output; 53 +- 2%, 1.4:1, pin sides | 2,629 bits over 9 chains; pass; pass | 2,629 bits over 9 chains; pass; pass | `scripts/scan_flush.sh`, `scripts/four_state.sh`, `scripts/check_floorplan.py` |
 
@@ -322,18 +332,18 @@ of the nets that they drive.
 The clock tree, the first seven rows, takes 11.87 mW in release 1.1 and
 11.97 mW in release 1.1.1 (19.36 mW in release 1.0).
 
-Revision B in the same run (`build/flow_revb`, `signoff/tnr_eco.toml`):
+Revision B in the same runs (`build/flow_revb`, `signoff/tnr_eco.toml`):
 
-| Target | Specification | Release 1.1 (`release_11`) | Release 1.1.1 (`release_111_init`) | Source |
+| Target | Specification | Release 1.1 (`release_11`) | Release 1.1.1 with SRAM diodes (`release_antenna`) | Source |
 |---|---|---|---|---|
-| Change budget | at most 250 cells added or moved | 0 added, 0 moved, 0 resized: two spare gates and one mux input rewired, equal to the committed except list | 0 added, 0 moved, 0 resized (`eco_cells` 0): spare group 4's two gates and one mux input rewired, equal to the committed except list | `signoff` goals, frozen; `scripts/eco_count.py` |
+| Change budget | at most 250 cells added or moved | 0 added, 0 moved, 0 resized: two spare gates and one mux input rewired, equal to the committed except list | 0 added, 0 moved, 0 resized (`eco_cells` 0): spare group 0's two gates and one mux input rewired, equal to the committed except list | `signoff` goals, frozen; `scripts/eco_count.py` |
 | Frozen base | clock tree, ports, pins, pin order, outline kept | 0 changes outside the three listed cells | 0 changes outside the three listed cells (`frozen` 8 of 8) | `signoff` frozen |
 | Equivalence | with the resynthesized patched RTL | 7,586 registers, 98 outputs, 4,204 macro inputs proved equal | 7,586 registers, 98 outputs, 4,204 macro inputs proved equal | `signoff` equiv |
-| Timing | as the base | setup +0.269 ns, hold +0.006 ns | setup +0.227 ns, hold +0.050 ns; `issue_seed` +0.495 ns of setup at slow and +0.376 ns of hold at fast | `signoff` slack; `make eco-timing` |
-| Power | 47.6 mW or less | 45.36 mW | 45.32 mW | `signoff` power, goals |
-| Electrical | Liberty and SDC limits | no miss; worst data slew 0.542 ns at slow (`lb_cur_2` `A_DIN[10]`) | no miss; worst data slew 0.491 ns at slow (`region_stats` `B_ADDR[0]`) | `signoff` electrical |
-| DRC, LVS, IR drop | clean; 3% | no violation; match; 0.197% VDD | no violation (862 rules); match; 0.206% VDD, 0.203% VSS | `signoff` drc, lvs, ir |
-| Scan flush, four-state, floorplan | as the base | 2,629 bits over 9 chains; control outputs known; pass | 2,629 bits over 9 chains; control outputs known; 52.60%, aspect 1.400 | own scripts on `build/flow_revb/6_final.odb` |
+| Timing | as the base | setup +0.269 ns, hold +0.006 ns | setup +0.355 ns, hold +0.048 ns; `issue_seed` +1.008 ns of setup at slow and +0.360 ns of hold at fast | `signoff` slack; `make eco-timing` |
+| Power | 47.6 mW or less | 45.36 mW | 45.43 mW | `signoff` power, goals |
+| Electrical | Liberty and SDC limits | no miss; worst data slew 0.542 ns at slow (`lb_cur_2` `A_DIN[10]`) | no miss; worst data slew 0.548 ns at slow (`label_map_0` `A_DIN[39]`) | `signoff` electrical |
+| DRC, LVS, IR drop | clean; 3% | no violation; match; 0.197% VDD | no violation (862 rules); match; 0.207% VDD, 0.203% VSS; strict antenna deck 0 markers | `signoff` drc, lvs, ir |
+| Scan flush, four-state, floorplan | as the base | 2,629 bits over 9 chains; control outputs known; pass | 2,629 bits over 9 chains; control outputs known; 52.62%, aspect 1.400 | own scripts on `build/flow_revb/6_final.odb` |
 | Bench against the patched model | every revision A case plus `mask_seed` | 12 of 12 runs on RTL and both netlists | 12 of 12 runs on RTL and both netlists | `signoff` bench, gatesim |
 
 Closed and open
@@ -377,7 +387,12 @@ RTL); clock gates far from their tap moved onto the trunk and a macro
 margin of 0.9 ns, for a register mean under 3 ns at slow; the ECO scripts
 reading the constraints after the extraction, and the slew round buffering
 macro outputs from the verbose report and repairing missed hold; the
-release run `release_111_init`.
+release run `release_111_init`. Then a still frame on a full-range ramp in
+the stalls case, which the filter's rounding mutant at
+`rtl/tnr_filter.sv` line 150 fails; SRAM antenna diodes at global route,
+the strict antenna deck beside the sign-off command, and the strict
+antenna estimate at the SRAM inputs after each detailed route; the release
+run `release_antenna`.
 
 The project's own checks: the four-state Icarus check
 (`scripts/four_state.sh`) finds every control output at 0 or 1 after reset
@@ -394,12 +409,13 @@ and was seen to fail with a revision missing and with one failed check.
 
 Open:
 
-- Antennas by the strict deck (`antenna_diodes`): one SRAM input net still
-  over the limit on both revisions, 251.7 against 200 at two gates inside
-  `u_resolve/label_map_1` (nearest pin `A_BIST_ADDR[5]`, `net2811`), first
-  over on Metal3, so its diode joins above Metal3 or the net is not the
-  one served. Not yet examined. No clean-clone release build and no
-  `--release` with the diodes; the derivative has no SRAM diodes yet.
+- Antennas: the flow's estimate at the SRAM inputs (`flow/macro_antennas.tcl`)
+  rests on `check_antennas` and the SRAM LEF's pin areas, and was compared
+  with the strict deck on one net only (250.5 against 251.7). Revision B's
+  ECO reports it and does not repair it. `scripts/antenna_strict.sh` names,
+  for a marker inside a macro, the nearest input pin, which can be the
+  wrong net (it named `A_BIST_ADDR[5]` for the `A_ADDR[5]` net). The
+  derivative has no SRAM diodes and no estimate run.
 - The register mean at slow meets the 3 ns aim by 0.034 ns by the sign-off
   command (2.966 ns) and by 0.142 ns in the flow's report (2.858 ns). The
   sign-off command's note says that the kit's extraction rules are nominal
