@@ -11,7 +11,7 @@ one flat block, `tnr`, in IHP SG13G2 with fourteen SRAM macros.
 
 ![routed layout by unit](runs/layout_units.png)
 
-The picture is the routed base of run `antenna_diodes`, drawn
+The picture is the routed base of run `release_antenna`, drawn
 from its database by `scripts/layout_units_png.py`: SRAMs in grey with their
 pin edge, standard cells coloured by unit (streams orange, line buffers blue,
 motion and noise model green, filter violet, labeler red, resolve yellow,
